@@ -1,0 +1,156 @@
+.. ============================================================================
+.. design_review.rst  Architecture review findings and their outcome
+.. ============================================================================
+
+=============================
+Saumur-VBR design review
+=============================
+
+1  Findings
+===========
+
+Each finding below is a failing case worked through the architecture, with
+its severity, the change that it caused or the reason for none, and the run
+or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A bank half stays busy for 256 request cycles, about 50 cycles of
+       return tail and 256 cycles of shading, so two halves give one
+       full-load tile per about 283 cycles (1.81 runs, 7.2 pixels and 0.90
+       returns per cycle). Rates taken over a tile alone hide this.
+     - high
+     - The rates are defined inside a tile, and the specification (4.3)
+       derives the sustained period, at most 300 cycles. Power is taken
+       from a window in which lanes, returns and attribute reads all run.
+     - ``+test=workload``: the three rate figures, ``tile_cycles`` and its
+       limit
+   * - R2
+     - With 48 tags, a tag sent in cycle c and answered in c+48 is captured
+       in c+49 and on the port again in c+50, so 48 tags give 0.96 returns
+       per cycle. A faster bench cache hides this.
+     - high
+     - 50 tags. The bench cache answers in exactly 48 cycles. The credit
+       count added with this fix was later removed (R10).
+     - ``+test=workload`` (``returns_per_kcycle`` at least 1000),
+       ``gather_pipeline`` exact mode
+   * - R3
+     - Unit clock gates stop work that others need: an idle ``u_regs`` never
+       acknowledges an APB write, a gated unit misses the synchronous reset
+       from a random start, BIST and ``u_shade`` access macros on a stopped
+       tree, and a beat taken while ``u_ingest`` is gated is lost.
+     - high
+     - A gate is enabled by its unit's own work, by a request from a unit
+       that will access its macros, by the synchronized reset and by BIST.
+       Synchronizers, the APB handshake, port valid and ready registers and
+       wake logic stay on the ungated root.
+     - ``+test=resets`` and ``gatesim`` from random starts, ``+test=apb``
+       with the block idle, ``+test=bist``, ``+test=partial``,
+       ``+test=idle``
+   * - R4
+     - Tag 5 is sent, ``rst_n`` clears the tag table, tag 5 is sent again,
+       and the return of the first read is written as the second. The real
+       return then lands in another record or is counted twice.
+     - high
+     - ``rst_n`` also resets the cache's tracking of this block's reads.
+       Returns and attribute reads are ignored in reset and ``attr_data`` is
+       zero. The integration notes state the rule.
+     - ``+test=resets`` (``rst_n`` with tags outstanding, the bench cache
+       dropping its reads, an access in the first cycle after reset),
+       ``gather_messages``
+   * - R5
+     - Run lengths adding to 2044 leave word 255 unwritten and the tile never
+       completes; 2052 write a 257th word; a 129th distinct primitive has no
+       dictionary entry.
+     - medium
+     - Tiles are cut at 2048 (``LONG``) and padded with background
+       (``SHORT``). Excess and out-of-range numbers take ordinal ``0xFF``
+       with no record (``FULL``, ``RANGE``), and returns for free tags are
+       dropped (``TAG``). The bits are sticky and can raise ``apb_irq``.
+     - ``+test=errors``
+   * - R6
+     - BIST started with 48 returns due takes the banks: the returns are
+       lost or the March reads mismatch, and the descriptors read back as
+       zero.
+     - medium
+     - A table access or BIST start is accepted only while disabled and
+       idle, else ``apb_pslverr``. ``test_bist_en`` is raised only while
+       idle. The functional state is reset after BIST and software reloads
+       the descriptors.
+     - ``+test=bist`` (start while busy refused, pass, reload), also on the
+       final netlist in ``gatesim``
+   * - R7
+     - With VDD and VSS bumps alternating on a 50 um lattice, 1.6 um straps
+       every 10 um drop about 3.2% at full load against 2.4%.
+     - medium
+     - M8 and M9 straps near the 2 um maximum, at most 6 um apart for each
+       rail, M6 and M7 straps joining M5 to M8, every pad's strap crossings
+       as source points, and a drop budget by layer.
+     - ``ir`` at full load, with the committed IR map
+   * - R8
+     - Two lookups over 128 entries of 20 bits need about 11,700 cells, not
+       9,000, so a base depth of 48 lands near 53,000 cells.
+     - medium
+     - The estimates are corrected. ``BASE_DEPTH`` is still set at the
+       first synthesis, within 32 to 64, to come nearest 50,000 cells.
+     - cell count of the first synthesis, ``size``
+   * - R9
+     - A tile whose 128 primitives all appear in its first 128 runs makes
+       256 requests in 64 cycles, and a small queue stalls the lanes for
+       about 160 cycles.
+     - medium
+     - A 16-record queue, with the stall stated in the specification
+       (4.1). The workload has one first appearance every four runs.
+     - ``+test=random`` with front-loaded first appearances (output and
+       stall length)
+   * - R10
+     - A credit count of 48 cannot sustain one return per cycle through
+       registered ports: the block sees a return one cycle late and issues
+       one cycle late, so the count leaves two idle cycles in every 50.
+     - high
+     - Fixed. The credit count is removed and the block has 50 tags. The
+       cache must answer by c+48 or hold ``req_ready`` low while 48
+       requests are unanswered (specification 3.5, 4.2).
+     - ``+test=workload``, ``+test=random`` with a late cache,
+       ``gather_pipeline`` (exact, bounded and late cache)
+   * - R11
+     - After ``rst_n`` in mid-tile the block restarts at a tile's first
+       beat while the tile store goes on in mid-tile, and the shader keeps
+       its partial tile and releases the next one early.
+     - high
+     - Fixed in the specification (7): ``rst_n`` also resets the tile
+       store's and the shader's tile state.
+     - ``+test=resets``, ``gather_messages``
+   * - R12
+     - An over-long tile reaches 2048 pixels, completes and is handed to
+       the shader while its later runs still allocate ordinals and write
+       returns into its bank half.
+     - high
+     - Fixed. Lengths are counted ahead of the dictionary in the issue
+       stage, runs past pixel 2047 are discarded up to ``run_last``, and a
+       tile completes only after its terminal pair (microarchitecture 3).
+     - ``+test=errors``
+   * - R13
+     - The end of the last draw is stored nowhere, so a number past it
+       resolves into the last draw and fetches a record beyond its
+       attributes.
+     - medium
+     - Fixed. ``PRIM_COUNT`` holds the first number past the last draw,
+       and numbers at or above it are out of range before allocation
+       (specification 3.2, 6.1).
+     - ``+test=errors``
+   * - R14
+     - Clearing ``ENABLE`` in mid-tile stops the tile, so ``BUILD_IDLE``
+       never rises and every table access is refused.
+     - medium
+     - Fixed. The disable takes effect at a tile boundary (specification
+       6.3).
+     - ``+test=apb``
