@@ -1,0 +1,9 @@
+// ============================================================================
+// vbr_pkg.sv  Shared sizes of the visibility-buffer reader
+// ============================================================================
+
+package vbr_pkg;
+
+  localparam int BASE_DEPTH = 48;
+
+endpackage

@@ -1,0 +1,1877 @@
+// ============================================================================
+// saumur_vbr_tb.sv  Self-checking top-level testbench of Saumur-VBR
+// ============================================================================
+`timescale 1ns/1ps
+
+module saumur_vbr_tb;
+
+  // ==========================================================================
+  // Sizes and register map
+  // ==========================================================================
+  localparam int MAX_BEATS   = 4096;
+  localparam int MAX_TILES   = 32;
+  localparam int MAX_PIX     = MAX_TILES * 256;
+  localparam int MAX_REQ     = MAX_TILES * 256;
+  localparam int MAX_WRITES  = 1024;
+  localparam int TAGS        = 50;
+  localparam int LATENCY     = 48;
+  localparam int MACROS      = 14;
+
+  localparam logic [11:0] CTRL       = 12'h000;
+  localparam logic [11:0] STATUS     = 12'h004;
+  localparam logic [11:0] ERRORS     = 12'h008;
+  localparam logic [11:0] IRQ_ENABLE = 12'h00C;
+  localparam logic [11:0] DRAW_COUNT = 12'h010;
+  localparam logic [11:0] PRIM_COUNT = 12'h014;
+  localparam logic [11:0] BIST_MAP   = 12'h018;
+  localparam logic [11:0] CONFIG     = 12'h01C;
+  localparam logic [11:0] DESC_DATA0 = 12'h040;
+  localparam logic [11:0] DESC_CTRL  = 12'h060;
+  localparam logic [11:0] BASE0      = 12'h100;
+
+  localparam int MACRO_WORDS [MACROS] = '{64, 64, 64, 64, 256, 256, 256, 256, 256, 256, 256, 256, 256, 256};
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+  logic         clk;
+  logic         rst_n;
+  logic         pclk;
+  logic         presetn;
+  logic         run_valid;
+  logic         run_ready;
+  logic [255:0] run_data;
+  logic         run_last;
+  logic         req_valid;
+  logic         req_ready;
+  logic [34:0]  req_addr;
+  logic [5:0]   req_tag;
+  logic         ret_valid;
+  logic [5:0]   ret_tag;
+  logic [255:0] ret_data;
+  logic         pix_valid;
+  logic         pix_ready;
+  logic [63:0]  pix_data;
+  logic         pix_last;
+  logic         attr_valid;
+  logic [7:0]   attr_addr;
+  logic [255:0] attr_data;
+  logic         attr_release;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         apb_irq;
+  logic         test_mode;
+  logic         test_scan_en;
+  logic [7:0]   test_scan_in;
+  logic [7:0]   test_scan_out;
+  logic         test_bist_en;
+  logic         test_bist_done;
+  logic         test_bist_fail;
+
+
+  // Inputs reach the pins 50 ps after the edge, so that a path from an input to an output shows
+  logic          run_valid_pin;
+  logic [255:0]  run_data_pin;
+  logic          run_last_pin;
+  logic          req_ready_pin;
+  logic          ret_valid_pin;
+  logic [5:0]    ret_tag_pin;
+  logic [255:0]  ret_data_pin;
+  logic          pix_ready_pin;
+  logic          attr_valid_pin;
+  logic [7:0]    attr_addr_pin;
+  logic          attr_release_pin;
+  logic          apb_psel_pin;
+  logic          apb_penable_pin;
+  logic          apb_pwrite_pin;
+  logic [11:0]   apb_paddr_pin;
+  logic [31:0]   apb_pwdata_pin;
+  assign #(0.05) run_valid_pin = run_valid;
+  assign #(0.05) run_data_pin = run_data;
+  assign #(0.05) run_last_pin = run_last;
+  assign #(0.05) req_ready_pin = req_ready;
+  assign #(0.05) ret_valid_pin = ret_valid;
+  assign #(0.05) ret_tag_pin = ret_tag;
+  assign #(0.05) ret_data_pin = ret_data;
+  assign #(0.05) pix_ready_pin = pix_ready;
+  assign #(0.05) attr_valid_pin = attr_valid;
+  assign #(0.05) attr_addr_pin = attr_addr;
+  assign #(0.05) attr_release_pin = attr_release;
+  assign #(0.05) apb_psel_pin = apb_psel;
+  assign #(0.05) apb_penable_pin = apb_penable;
+  assign #(0.05) apb_pwrite_pin = apb_pwrite;
+  assign #(0.05) apb_paddr_pin = apb_paddr;
+  assign #(0.05) apb_pwdata_pin = apb_pwdata;
+
+  saumur_vbr dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .pclk           (pclk),
+    .presetn        (presetn),
+    .run_valid      (run_valid_pin),
+    .run_ready      (run_ready),
+    .run_data       (run_data_pin),
+    .run_last       (run_last_pin),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready_pin),
+    .req_addr       (req_addr),
+    .req_tag        (req_tag),
+    .ret_valid      (ret_valid_pin),
+    .ret_tag        (ret_tag_pin),
+    .ret_data       (ret_data_pin),
+    .pix_valid      (pix_valid),
+    .pix_ready      (pix_ready_pin),
+    .pix_data       (pix_data),
+    .pix_last       (pix_last),
+    .attr_valid     (attr_valid_pin),
+    .attr_addr      (attr_addr_pin),
+    .attr_data      (attr_data),
+    .attr_release   (attr_release_pin),
+    .apb_psel       (apb_psel_pin),
+    .apb_penable    (apb_penable_pin),
+    .apb_pwrite     (apb_pwrite_pin),
+    .apb_paddr      (apb_paddr_pin),
+    .apb_pwdata     (apb_pwdata_pin),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .apb_irq        (apb_irq),
+    .test_mode      (test_mode),
+    .test_scan_en   (test_scan_en),
+    .test_scan_in   (test_scan_in),
+    .test_scan_out  (test_scan_out),
+    .test_bist_en   (test_bist_en),
+    .test_bist_done (test_bist_done),
+    .test_bist_fail (test_bist_fail)
+  );
+
+  // ==========================================================================
+  // Verdict
+  // ==========================================================================
+  string test_name = "workload";
+  bit    finished  = 1'b0;
+
+  task automatic fail(input string message);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL %s: %s (time %0.3f ns)", test_name, message, $realtime);
+      $finish;
+    end
+  endtask
+
+  task automatic pass();
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH PASS");
+      $finish;
+    end
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  real clk_period_ns = 0.909;
+  real clk_high_ns;
+  real clk_low_ns;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    clk_high_ns = $floor(clk_period_ns * 500.0) / 1000.0;
+    clk_low_ns  = clk_period_ns - clk_high_ns;
+    clk = 1'b0;
+    forever begin
+      #(clk_low_ns);
+      clk = 1'b1;
+      #(clk_high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  // APB clock at 10.013 ns so that its phase to clk sweeps through every value
+  initial begin
+    pclk = 1'b0;
+    #(3.217);
+    forever begin
+      pclk = 1'b1;
+      #(5.006);
+      pclk = 1'b0;
+      #(5.007);
+    end
+  end
+
+  longint cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Outputs change only at an edge of their own clock
+  realtime clk_edge_ns  = -1.0;
+  realtime pclk_edge_ns = -1.0;
+
+  always @(posedge clk) begin
+    clk_edge_ns = $realtime;
+  end
+
+  always @(posedge pclk) begin
+    pclk_edge_ns = $realtime;
+  end
+
+  always @(run_ready, req_valid, req_addr, req_tag, pix_valid, pix_data, pix_last, attr_data,
+           test_bist_done, test_bist_fail) begin
+    if (reset_seen && $realtime != clk_edge_ns) begin
+      fail("a clk-domain output changed between clk edges");
+    end
+  end
+
+  always @(apb_prdata, apb_pready, apb_pslverr, apb_irq) begin
+    if (reset_seen && $realtime != pclk_edge_ns) begin
+      fail("an APB output changed between pclk edges");
+    end
+  end
+
+  // ==========================================================================
+  // Case data
+  // ==========================================================================
+  logic [259:0] beat_mem [0:MAX_BEATS-1];
+  logic [63:0]  pix_mem  [0:MAX_PIX-1];
+  logic [34:0]  req_mem  [0:MAX_REQ-1];
+  logic [119:0] tile_mem [0:MAX_TILES];
+  logic [43:0]  apb_mem  [0:MAX_WRITES];
+
+  int tiles;
+  int tile_beats      [MAX_TILES];
+  int tile_records    [MAX_TILES];
+  int tile_errors     [MAX_TILES];
+  int tile_runs       [MAX_TILES];
+  int tile_pixels     [MAX_TILES];
+  int tile_lane0      [MAX_TILES];
+  int tile_lane1      [MAX_TILES];
+  int tile_exact      [MAX_TILES];
+  int tile_beat_base  [MAX_TILES+1];
+  int tile_req_base   [MAX_TILES+1];
+  int case_errors;
+
+  logic [19:0]  table_base [64];
+  logic [31:0]  table_desc [64][8];
+  logic [31:0]  table_draw_count;
+  logic [31:0]  table_prim_count;
+
+  task automatic load_case(input string name);
+    string path;
+    for (int index = 0; index <= MAX_TILES; index++) begin
+      tile_mem[index] = '0;
+    end
+    path = {"tests/cases/", name, ".beats"};
+    $readmemh(path, beat_mem);
+    path = {"tests/cases/", name, ".pix"};
+    $readmemh(path, pix_mem);
+    path = {"tests/cases/", name, ".req"};
+    $readmemh(path, req_mem);
+    path = {"tests/cases/", name, ".tile"};
+    $readmemh(path, tile_mem);
+    tiles = int'(tile_mem[0][15:0]);
+    if (tiles < 1 || tiles > MAX_TILES) begin
+      fail($sformatf("case %s has %0d tiles", name, tiles));
+    end
+    tile_beat_base[0] = 0;
+    tile_req_base[0]  = 0;
+    case_errors       = 0;
+    for (int tile = 0; tile < tiles; tile++) begin
+      tile_beats[tile]   = int'(tile_mem[tile + 1][119:104]);
+      tile_records[tile] = int'(tile_mem[tile + 1][103:88]);
+      tile_errors[tile]  = int'(tile_mem[tile + 1][87:80]);
+      tile_runs[tile]    = int'(tile_mem[tile + 1][79:64]);
+      tile_pixels[tile]  = int'(tile_mem[tile + 1][63:40]);
+      tile_lane0[tile]   = int'(tile_mem[tile + 1][39:24]);
+      tile_lane1[tile]   = int'(tile_mem[tile + 1][23:8]);
+      tile_exact[tile]   = int'(tile_mem[tile + 1][7:0]);
+      tile_beat_base[tile + 1] = tile_beat_base[tile] + tile_beats[tile];
+      tile_req_base[tile + 1]  = tile_req_base[tile] + 2 * tile_records[tile];
+      case_errors |= tile_errors[tile];
+    end
+    $display("case %s: %0d tiles, %0d beats, %0d requests", name, tiles, tile_beat_base[tiles], tile_req_base[tiles]);
+  endtask
+
+  // ==========================================================================
+  // Record data
+  // ==========================================================================
+  function automatic logic [255:0] record_word(input logic [34:0] address);
+    logic [255:0] word;
+    logic [63:0]  mix;
+    for (int lane = 0; lane < 4; lane++) begin
+      mix = {29'd0, address} * 64'h9E3779B97F4A7C15 + 64'(lane + 1) * 64'hD1B54A32D192ED03;
+      mix = mix ^ (mix >> 29);
+      mix = mix * 64'hBF58476D1CE4E5B9;
+      mix = mix ^ (mix >> 32);
+      word[64 * lane +: 64] = mix;
+    end
+    return word;
+  endfunction
+
+  // ==========================================================================
+  // Macro access counts
+  // ==========================================================================
+  longint expect_reads  [MACROS];
+  longint expect_writes [MACROS];
+  longint base_reads    [MACROS];
+  longint base_writes   [MACROS];
+  longint expect_desc_reads;
+  bit     lanes_exact;
+  bit     buffers_alternate;
+  longint beats_taken;
+
+  task automatic counts_start();
+    for (int macro = 0; macro < MACROS; macro++) begin
+      base_reads[macro]    = vbr_macro_count_pkg::reads[macro];
+      base_writes[macro]   = vbr_macro_count_pkg::writes[macro];
+      expect_reads[macro]  = 0;
+      expect_writes[macro] = 0;
+    end
+    expect_desc_reads = 0;
+    lanes_exact       = 1'b1;
+    buffers_alternate = 1'b1;
+    beats_taken       = 0;
+  endtask
+
+  function automatic longint reads_now(input int macro);
+    return longint'(vbr_macro_count_pkg::reads[macro]) - base_reads[macro];
+  endfunction
+
+  function automatic longint writes_now(input int macro);
+    return longint'(vbr_macro_count_pkg::writes[macro]) - base_writes[macro];
+  endfunction
+
+  task automatic check_claims();
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if (vbr_macro_count_pkg::claims[macro] != 1) begin
+        fail($sformatf("macro %0d is claimed by %0d model instances (counting needs one)", macro,
+                       vbr_macro_count_pkg::claims[macro]));
+      end
+    end
+  endtask
+
+  task automatic counts_check(input string what);
+    longint buffers;
+    for (int macro = 4; macro < MACROS; macro++) begin
+      if (reads_now(macro) != expect_reads[macro] || writes_now(macro) != expect_writes[macro]) begin
+        fail($sformatf("%s: macro %0d has %0d reads and %0d writes, expected %0d and %0d", what, macro,
+                       reads_now(macro), writes_now(macro), expect_reads[macro], expect_writes[macro]));
+      end
+    end
+    for (int macro = 2; macro < 4; macro++) begin
+      if (writes_now(macro) != expect_writes[macro]) begin
+        fail($sformatf("%s: descriptor copy %0d has %0d writes, expected %0d", what, macro - 2,
+                       writes_now(macro), expect_writes[macro]));
+      end
+    end
+    if (lanes_exact) begin
+      for (int macro = 2; macro < 4; macro++) begin
+        if (reads_now(macro) != expect_reads[macro]) begin
+          fail($sformatf("%s: descriptor copy %0d has %0d reads, expected %0d", what, macro - 2,
+                         reads_now(macro), expect_reads[macro]));
+        end
+      end
+    end
+    else if (reads_now(2) + reads_now(3) != expect_desc_reads) begin
+      fail($sformatf("%s: descriptor copies have %0d reads, expected %0d", what, reads_now(2) + reads_now(3),
+                     expect_desc_reads));
+    end
+    buffers = expect_writes[0] + expect_writes[1];
+    if (writes_now(0) + writes_now(1) != buffers || reads_now(0) + reads_now(1) != buffers) begin
+      fail($sformatf("%s: run buffers have %0d/%0d writes and %0d/%0d reads, expected %0d beats in all", what,
+                     writes_now(0), writes_now(1), reads_now(0), reads_now(1), buffers));
+    end
+    if (buffers_alternate && (writes_now(0) - writes_now(1) > 1 || writes_now(1) - writes_now(0) > 1)) begin
+      fail($sformatf("%s: run buffer writes %0d and %0d do not alternate", what, writes_now(0), writes_now(1)));
+    end
+    $display("check %s: macro accesses match (maps %0d/%0d writes, banks %0d writes, descriptors %0d/%0d reads, buffers %0d)",
+             what, writes_now(4), writes_now(5), writes_now(6) + writes_now(10), reads_now(2), reads_now(3), buffers);
+  endtask
+
+  // ==========================================================================
+  // Reset view of the clk side
+  // ==========================================================================
+  int  rst_low_edges  = 0;
+  int  rst_high_edges = 1000;
+  bit  reset_seen     = 1'b0;
+  bit  core_reset_window;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rst_low_edges  <= rst_low_edges + 1;
+      rst_high_edges <= 0;
+      if (rst_low_edges >= 4) begin
+        reset_seen <= 1'b1;
+      end
+    end
+    else begin
+      rst_high_edges <= rst_high_edges + 1;
+      if (rst_high_edges >= 3) begin
+        rst_low_edges <= 0;
+      end
+    end
+  end
+
+  // Outputs are judged from the fifth edge of a reset to the second edge after it
+  assign core_reset_window = (!rst_n && rst_low_edges >= 4) || (rst_n && rst_high_edges < 2 && rst_low_edges >= 4);
+
+  // ==========================================================================
+  // Agent controls, changed by the sequence at the falling edge of clk
+  // ==========================================================================
+  bit  agents_on        = 1'b0;
+  int  ts_stop          = 0;
+  int  ts_gap_percent   = 0;
+  longint ts_start_at [MAX_TILES];
+  bit  ts_forbid        = 1'b0;
+  bit  ca_random        = 1'b0;
+  int  ca_ready_percent = 100;
+  int  ca_max_latency   = LATENCY;
+  bit  stray_request    = 1'b0;
+  int  stray_tag        = 0;
+  bit  stray_duplicate  = 1'b0;
+  int  strays_sent      = 0;
+  int  sh_ready_percent = 100;
+  int  sh_read_percent  = 100;
+  int  sh_release_delay = 0;
+  bit  sh_release_now   = 1'b1;
+  bit  ts_hold          = 1'b0;
+  int  sh_early_percent = 0;
+  bit  sh_hold_release  = 1'b0;
+  int  zero_reads       = 0;
+  bit  reset_inject     = 1'b0;
+  bit  pin_probe        = 1'b0;
+  bit  bist_quiet       = 1'b0;
+
+  // ==========================================================================
+  // Agent state
+  // ==========================================================================
+  int      ts_tile;
+  int      ts_beat;
+  int      ts_wait;
+  longint  run_first [MAX_TILES];
+  longint  run_last_cycle [MAX_TILES];
+  realtime run_first_ns [MAX_TILES];
+  int      runs_taken [MAX_TILES];
+
+  bit      outstanding [64];
+  int      tag_request [64];
+  longint  tag_due     [64];
+  int      unanswered;
+  int      ca_request;
+  bit      ret_real;
+  int      ret_real_tag;
+  longint  ret_first  [MAX_TILES];
+  realtime ret_first_ns [MAX_TILES];
+  longint  ret_last   [MAX_TILES];
+  int      ret_count  [MAX_TILES];
+  int      last_return_tag;
+  bit      last_return_valid;
+
+  int      sh_tile;
+  int      sh_word;
+  bit      sh_seen     [128];
+  int      sh_list     [128];
+  int      sh_count;
+  int      sh_pick;
+  bit      sh_released;
+  bit      sh_last_taken;
+  bit      sh_early;
+  int      sh_wait;
+  int      sh_reads    [MAX_TILES];
+  int      sh_slot     [MAX_TILES];
+  longint  pix_first   [MAX_TILES];
+  longint  pix_last_at [MAX_TILES];
+  int      tiles_done;
+  longint  map_reads_mark [2];
+  bit      rd_pending  [8];
+  logic [255:0] rd_expect [8];
+  logic [255:0] attr_hold;
+  int      reads_in_flight;
+  longint  returns_total;
+  longint  attr_checks;
+  longint  pix_checks;
+  longint  req_checks;
+
+  function automatic int tile_of_request(input int request);
+    for (int tile = 0; tile < tiles; tile++) begin
+      if (request < tile_req_base[tile + 1]) begin
+        return tile;
+      end
+    end
+    return tiles;
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return ($urandom % 100) < percent;
+  endfunction
+
+  task automatic agents_restart(input int tile);
+    ts_tile = tile;
+    ts_beat = tile_beat_base[tile];
+    ts_wait = 0;
+    for (int tag = 0; tag < 64; tag++) begin
+      outstanding[tag] = 1'b0;
+    end
+    unanswered      = 0;
+    ca_request      = tile_req_base[tile];
+    ret_real        = 1'b0;
+    last_return_valid = 1'b0;
+    sh_tile         = tile;
+    sh_word         = 0;
+    sh_count        = 0;
+    sh_pick         = 0;
+    sh_released     = 1'b0;
+    sh_last_taken   = 1'b0;
+    sh_early        = 1'b0;
+    sh_wait         = 0;
+    reads_in_flight = 0;
+    for (int ordinal = 0; ordinal < 128; ordinal++) begin
+      sh_seen[ordinal] = 1'b0;
+    end
+    for (int slot = 0; slot < 8; slot++) begin
+      rd_pending[slot] = 1'b0;
+    end
+    for (int index = tile; index < MAX_TILES; index++) begin
+      run_first[index]  = -1;
+      ret_first[index]  = -1;
+      ret_count[index]  = 0;
+      runs_taken[index] = 0;
+      sh_reads[index]   = 0;
+      sh_slot[index]    = -1;
+    end
+    tiles_done = tile;
+    map_reads_mark[0] = vbr_macro_count_pkg::reads[4];
+    map_reads_mark[1] = vbr_macro_count_pkg::reads[5];
+  endtask
+
+  // ==========================================================================
+  // Tile store, cache and shader, in one process so that their order is fixed
+  // ==========================================================================
+  always @(posedge clk) begin
+    int           slot_now;
+    int           tile;
+    int           request;
+    int           best;
+    longint       due;
+    logic [255:0] beat;
+    logic [7:0]   ordinal;
+    longint       map0_delta;
+    longint       map1_delta;
+
+    // Output levels during reset and BIST
+    if (core_reset_window && (run_ready || req_valid || pix_valid)) begin
+      fail($sformatf("run_ready %b req_valid %b pix_valid %b during reset", run_ready, req_valid, pix_valid));
+    end
+    if (core_reset_window && attr_data !== '0) begin
+      fail("attr_data is not zero during reset");
+    end
+    if (bist_quiet && (run_ready || req_valid || pix_valid)) begin
+      fail($sformatf("run_ready %b req_valid %b pix_valid %b while BIST runs", run_ready, req_valid, pix_valid));
+    end
+
+    if (!rst_n) begin
+      // Reset: drop all transfers; runs restart at the first beat of the interrupted tile
+      run_valid    <= 1'b0;
+      req_ready    <= 1'b0;
+      pix_ready    <= 1'b0;
+      ret_valid    <= 1'b0;
+      attr_valid   <= 1'b0;
+      attr_release <= 1'b0;
+      if (agents_on) begin
+        agents_restart(ts_tile);
+      end
+      if (reset_inject && rst_low_edges >= 4 && rst_low_edges < 30) begin
+        ret_valid    <= rst_low_edges[0];
+        ret_tag      <= 6'(rst_low_edges % TAGS);
+        ret_data     <= {8{$urandom}};
+        attr_valid   <= 1'b1;
+        attr_addr    <= 8'($urandom);
+        attr_release <= (rst_low_edges == 10);
+      end
+    end
+    else if (agents_on) begin
+      slot_now = int'(cycle % 8);
+
+      // ------------------------------------------------------------------
+      // Attribute data check
+      // ------------------------------------------------------------------
+      if (core_reset_window) begin
+        attr_hold = '0;
+        for (int slot = 0; slot < 8; slot++) begin
+          rd_pending[slot] = 1'b0;
+        end
+      end
+      else if (reset_seen) begin
+        if (rd_pending[slot_now]) begin
+          if (attr_data !== rd_expect[slot_now]) begin
+            fail($sformatf("attr_data mismatch in tile %0d: got %h expected %h", sh_tile, attr_data, rd_expect[slot_now]));
+          end
+          attr_hold = attr_data;
+          rd_pending[slot_now] = 1'b0;
+          reads_in_flight--;
+          attr_checks++;
+        end
+        else if (bist_quiet && attr_data === '0) begin
+          attr_hold = '0;
+        end
+        else if (attr_data !== attr_hold) begin
+          fail($sformatf("attr_data changed without a read: %h, held %h", attr_data, attr_hold));
+        end
+      end
+
+      // ------------------------------------------------------------------
+      // Tile store
+      // ------------------------------------------------------------------
+      if (run_valid && run_ready) begin
+        if (ts_forbid) begin
+          fail($sformatf("beat of tile %0d accepted while the reader is disabled at a tile boundary", ts_tile));
+        end
+        if (run_first[ts_tile] < 0) begin
+          run_first[ts_tile]    = cycle;
+          run_first_ns[ts_tile] = $realtime;
+        end
+        run_last_cycle[ts_tile] = cycle;
+        beat = beat_mem[ts_beat][255:0];
+        for (int run = 0; run < 8; run++) begin
+          if (beat[32 * run + 20 +: 12] != 0) begin
+            runs_taken[ts_tile]++;
+          end
+        end
+        beats_taken++;
+        expect_writes[ts_beat % 2] += 1;
+        expect_reads[ts_beat % 2]  += 1;
+        if (beat_mem[ts_beat][256]) begin
+          ts_tile++;
+        end
+        ts_beat++;
+        ts_wait = 0;
+      end
+      if (run_valid && !run_ready) begin
+        run_valid <= 1'b1;
+      end
+      else if (!ts_hold && ts_tile < ts_stop && reset_seen && cycle >= ts_start_at[ts_tile] && !chance(ts_gap_percent)) begin
+        run_valid <= 1'b1;
+        run_data  <= beat_mem[ts_beat][255:0];
+        run_last  <= beat_mem[ts_beat][256];
+      end
+      else begin
+        run_valid <= 1'b0;
+      end
+
+      // ------------------------------------------------------------------
+      // Cache: returns on the port in this cycle free their tags first
+      // ------------------------------------------------------------------
+      if (ret_valid && ret_real) begin
+        outstanding[ret_real_tag] = 1'b0;
+        unanswered--;
+        tile = tile_of_request(tag_request[ret_real_tag]);
+        if (ret_first[tile] < 0) begin
+          ret_first[tile]    = cycle;
+          ret_first_ns[tile] = $realtime;
+        end
+        ret_last[tile] = cycle;
+        ret_count[tile]++;
+        returns_total++;
+        last_return_tag   = ret_real_tag;
+        last_return_valid = 1'b1;
+      end
+      else begin
+        last_return_valid = 1'b0;
+      end
+      if (req_valid && req_ready) begin
+        if (req_tag >= TAGS) begin
+          fail($sformatf("request tag %0d is beyond 49", req_tag));
+        end
+        if (outstanding[req_tag]) begin
+          fail($sformatf("request tag %0d is still outstanding", req_tag));
+        end
+        if (ca_request >= tile_req_base[tiles]) begin
+          fail($sformatf("request %h beyond the expected %0d", req_addr, tile_req_base[tiles]));
+        end
+        if (req_addr !== req_mem[ca_request]) begin
+          fail($sformatf("request %0d (tile %0d) address %h, expected %h", ca_request - tile_req_base[tile_of_request(ca_request)],
+                         tile_of_request(ca_request), req_addr, req_mem[ca_request]));
+        end
+        outstanding[req_tag] = 1'b1;
+        tag_request[req_tag] = ca_request;
+        due = cycle + LATENCY;
+        if (ca_random) begin
+          due = cycle + LATENCY + ($urandom % (ca_max_latency - LATENCY + 1));
+        end
+        tag_due[req_tag] = due;
+        unanswered++;
+        ca_request++;
+        req_checks++;
+      end
+      if (unanswered > LATENCY) begin
+        fail($sformatf("%0d requests unanswered at a cycle boundary", unanswered));
+      end
+
+      // Next cycle's return: the earliest due, or a stray
+      best = -1;
+      for (int tag = 0; tag < 64; tag++) begin
+        if (outstanding[tag] && tag_due[tag] <= cycle + 1 && (best < 0 || tag_due[tag] < tag_due[best])) begin
+          best = tag;
+        end
+      end
+      if (!ca_random && best >= 0 && tag_due[best] != cycle + 1) begin
+        fail($sformatf("the cache could not answer tag %0d at 48 cycles", best));
+      end
+      if (stray_request && best < 0 && (!stray_duplicate || (last_return_valid && !outstanding[last_return_tag]))) begin
+        stray_request = 1'b0;
+        ret_valid <= 1'b1;
+        ret_tag   <= stray_duplicate ? 6'(last_return_tag) : 6'(stray_tag);
+        ret_data  <= {8{$urandom}};
+        req_ready <= 1'b0;
+        ret_real  = 1'b0;
+        strays_sent++;
+        if (!stray_duplicate && outstanding[stray_tag]) begin
+          fail("bench: stray tag is outstanding");
+        end
+      end
+      else begin
+        if (best >= 0) begin
+          ret_valid    <= 1'b1;
+          ret_tag      <= 6'(best);
+          ret_data     <= record_word(req_mem[tag_request[best]]);
+          ret_real     = 1'b1;
+          ret_real_tag = best;
+        end
+        else begin
+          ret_valid <= 1'b0;
+          ret_real  = 1'b0;
+        end
+        if (ca_random) begin
+          req_ready <= (unanswered - (best >= 0 ? 1 : 0) < LATENCY) && chance(ca_ready_percent);
+        end
+        else begin
+          req_ready <= 1'b1;
+        end
+      end
+
+      // ------------------------------------------------------------------
+      // Shader: pixel words
+      // ------------------------------------------------------------------
+      if (pix_valid && pix_ready) begin
+        if (sh_tile >= tiles) begin
+          fail($sformatf("pixel word %h beyond the last tile", pix_data));
+        end
+        if (sh_word == 0) begin
+          map0_delta = longint'(vbr_macro_count_pkg::reads[4]) - map_reads_mark[0];
+          map1_delta = longint'(vbr_macro_count_pkg::reads[5]) - map_reads_mark[1];
+          if ((map0_delta > 0) == (map1_delta > 0)) begin
+            fail($sformatf("tile %0d: pixel map reads %0d and %0d before its first word", sh_tile, map0_delta, map1_delta));
+          end
+          sh_slot[sh_tile]   = map0_delta > 0 ? 0 : 1;
+          pix_first[sh_tile] = cycle;
+        end
+        if (pix_data !== pix_mem[256 * sh_tile + sh_word]) begin
+          fail($sformatf("tile %0d word %0d: pix_data %h, expected %h", sh_tile, sh_word, pix_data,
+                         pix_mem[256 * sh_tile + sh_word]));
+        end
+        if (pix_last !== (sh_word == 255)) begin
+          fail($sformatf("tile %0d word %0d: pix_last %b", sh_tile, sh_word, pix_last));
+        end
+        pix_checks++;
+        for (int pixel = 0; pixel < 8; pixel++) begin
+          ordinal = pix_data[8 * pixel +: 8];
+          if (ordinal != 8'hFF && !sh_seen[ordinal[6:0]]) begin
+            sh_seen[ordinal[6:0]] = 1'b1;
+            sh_list[sh_count]     = int'(ordinal[6:0]);
+            sh_count++;
+          end
+        end
+        if (sh_word == 0) begin
+          sh_early = chance(sh_early_percent);
+        end
+        if (sh_word == 255) begin
+          sh_last_taken = 1'b1;
+          pix_last_at[sh_tile] = cycle;
+          map_reads_mark[0] = vbr_macro_count_pkg::reads[4];
+          map_reads_mark[1] = vbr_macro_count_pkg::reads[5];
+        end
+        sh_word++;
+      end
+
+      // Release once reads are done, before or after the last word
+      attr_valid   <= 1'b0;
+      attr_release <= 1'b0;
+      if (sh_tile < tiles && !sh_released && (sh_last_taken || (sh_early && sh_word >= 100)) && !sh_hold_release) begin
+        if ((sh_release_now || reads_in_flight == 0) && sh_wait >= sh_release_delay) begin
+          attr_release <= 1'b1;
+          sh_released = 1'b1;
+        end
+        else begin
+          sh_wait++;
+        end
+      end
+      else if (sh_tile < tiles && !sh_released && sh_count > 0 && chance(sh_read_percent)) begin
+        // Read a record of an ordinal already seen in this tile
+        request = tile_req_base[sh_tile] + 2 * sh_list[sh_pick % sh_count] + int'(sh_pick[0] ^ sh_pick[3]);
+        attr_valid <= 1'b1;
+        attr_addr  <= 8'({sh_list[sh_pick % sh_count][6:0], 1'(sh_pick[0] ^ sh_pick[3])});
+        rd_pending[(slot_now + 5) % 8] = 1'b1;
+        rd_expect[(slot_now + 5) % 8]  = record_word(req_mem[request]);
+        reads_in_flight++;
+        sh_reads[sh_tile]++;
+        sh_pick = sh_pick + 1 + int'($urandom % 3);
+      end
+      else if (zero_reads > 0 && (sh_tile >= tiles || (ts_tile == sh_tile && run_first[sh_tile] < 0))) begin
+        // Reads with no tile shading return zero
+        attr_valid <= 1'b1;
+        attr_addr  <= 8'($urandom);
+        rd_pending[(slot_now + 5) % 8] = 1'b1;
+        rd_expect[(slot_now + 5) % 8]  = '0;
+        reads_in_flight++;
+        zero_reads--;
+      end
+
+      // Tile done once both the last word and the release are seen
+      if (sh_tile < tiles && sh_released && sh_last_taken) begin
+        tile = sh_tile;
+        expect_writes[4 + sh_slot[tile]] += 256;
+        expect_reads[4 + sh_slot[tile]]  += 256;
+        for (int bank = 0; bank < 4; bank++) begin
+          expect_writes[6 + 4 * sh_slot[tile] + bank] += 2 * tile_records[tile];
+          expect_reads[6 + 4 * sh_slot[tile] + bank]  += sh_reads[tile];
+        end
+        expect_reads[2] += tile_lane0[tile];
+        expect_reads[3] += tile_lane1[tile];
+        expect_desc_reads += tile_records[tile];
+        if (!tile_exact[tile]) begin
+          lanes_exact = 1'b0;
+        end
+        if (ret_count[tile] != 2 * tile_records[tile]) begin
+          fail($sformatf("tile %0d shaded after %0d of its %0d returns", tile, ret_count[tile], 2 * tile_records[tile]));
+        end
+        sh_tile++;
+        sh_word       = 0;
+        sh_count      = 0;
+        sh_pick       = 0;
+        sh_released   = 1'b0;
+        sh_last_taken = 1'b0;
+        sh_early      = 1'b0;
+        sh_wait       = 0;
+        for (int index = 0; index < 128; index++) begin
+          sh_seen[index] = 1'b0;
+        end
+        tiles_done = sh_tile;
+      end
+
+      pix_ready <= chance(sh_ready_percent);
+    end
+    else begin
+      run_valid    <= 1'b0;
+      req_ready    <= 1'b0;
+      pix_ready    <= 1'b0;
+      ret_valid    <= 1'b0;
+      attr_valid   <= 1'b0;
+      attr_release <= 1'b0;
+      if (reset_seen && (req_valid || pix_valid)) begin
+        fail($sformatf("req_valid %b pix_valid %b with no tile sent", req_valid, pix_valid));
+      end
+    end
+
+    // Ports held by the sequence for first-cycle probes
+    if (pin_probe && rst_n) begin
+      pin_probe = 1'b0;
+      ret_valid <= 1'b1;
+      ret_tag   <= 6'd9;
+      ret_data  <= {8{$urandom}};
+      attr_valid   <= 1'b1;
+      attr_addr    <= 8'h11;
+      attr_release <= 1'b1;
+      rd_pending[(int'(cycle % 8) + 5) % 8] = 1'b1;
+      rd_expect[(int'(cycle % 8) + 5) % 8]  = '0;
+      reads_in_flight++;
+    end
+  end
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+  int presetn_low_edges = 0;
+  longint apb_accesses  = 0;
+  longint desc_writes   = 0;
+  longint desc_reads    = 0;
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      presetn_low_edges <= presetn_low_edges + 1;
+      if (presetn_low_edges >= 3 && reset_seen && (apb_pready !== 1'b1 || apb_pslverr !== 1'b0)) begin
+        fail($sformatf("apb_pready %b apb_pslverr %b while presetn is applied", apb_pready, apb_pslverr));
+      end
+    end
+    else begin
+      presetn_low_edges <= 0;
+    end
+  end
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output bit abandoned);
+    int cycles;
+    abandoned = 1'b0;
+    error     = 1'b0;
+    rdata     = '0;
+    @(posedge pclk);
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= write;
+    apb_paddr   <= address;
+    apb_pwdata  <= wdata;
+    @(posedge pclk);
+    cycles = 1;
+    if (!presetn) begin
+      abandoned = 1'b1;
+    end
+    else begin
+      apb_penable <= 1'b1;
+      forever begin
+        @(posedge pclk);
+        cycles++;
+        if (!presetn) begin
+          abandoned = 1'b1;
+          break;
+        end
+        if (apb_pready === 1'b1) begin
+          break;
+        end
+        if (cycles > 40) begin
+          fail($sformatf("APB access to %h hangs", address));
+        end
+      end
+    end
+    if (!abandoned) begin
+      rdata = apb_prdata;
+      error = apb_pslverr;
+      if (cycles > 16) begin
+        fail($sformatf("APB access to %h took %0d pclk cycles", address, cycles));
+      end
+      if (write && !error && address == DESC_CTRL) begin
+        if (wdata[8]) begin
+          desc_writes++;
+        end
+        else begin
+          desc_reads++;
+        end
+      end
+    end
+    apb_psel    <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_accesses++;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata, input bit expect_error = 1'b0);
+    logic [31:0] rdata;
+    bit error;
+    bit abandoned;
+    apb_access(1'b1, address, wdata, rdata, error, abandoned);
+    if (abandoned || error !== expect_error) begin
+      fail($sformatf("APB write %h to %h: pslverr %b, expected %b", wdata, address, error, expect_error));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata, input bit expect_error = 1'b0);
+    bit error;
+    bit abandoned;
+    apb_access(1'b0, address, 32'd0, rdata, error, abandoned);
+    if (abandoned || error !== expect_error) begin
+      fail($sformatf("APB read of %h: pslverr %b, expected %b", address, error, expect_error));
+    end
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] value, input string what);
+    logic [31:0] rdata;
+    apb_read(address, rdata);
+    if (rdata !== value) begin
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, rdata, value));
+    end
+  endtask
+
+  // ==========================================================================
+  // Sequence helpers
+  // ==========================================================================
+  int depth;
+
+  task automatic load_tables(input string name);
+    string path;
+    int count;
+    logic [31:0] staging [8];
+    for (int index = 0; index <= MAX_WRITES; index++) begin
+      apb_mem[index] = '0;
+    end
+    path = {"tests/cases/", name, ".apb"};
+    $readmemh(path, apb_mem);
+    count = int'(apb_mem[0]);
+    for (int index = 1; index <= count; index++) begin
+      apb_write(apb_mem[index][43:32], apb_mem[index][31:0]);
+      if (apb_mem[index][43:32] >= DESC_DATA0 && apb_mem[index][43:32] < DESC_CTRL) begin
+        staging[(apb_mem[index][43:32] - DESC_DATA0) / 4] = apb_mem[index][31:0];
+      end
+      if (apb_mem[index][43:32] == DESC_CTRL) begin
+        for (int word = 0; word < 8; word++) begin
+          table_desc[apb_mem[index][5:0]][word] = staging[word];
+        end
+      end
+      if (apb_mem[index][43:32] >= BASE0) begin
+        table_base[(apb_mem[index][43:32] - BASE0) / 4] = apb_mem[index][19:0];
+      end
+      if (apb_mem[index][43:32] == DRAW_COUNT) begin
+        table_draw_count = apb_mem[index][31:0];
+      end
+      if (apb_mem[index][43:32] == PRIM_COUNT) begin
+        table_prim_count = apb_mem[index][31:0];
+      end
+    end
+  endtask
+
+  task automatic counts_bring();
+    // descriptor accesses made over APB
+    expect_writes[2] += desc_writes;
+    expect_writes[3] += desc_writes;
+    expect_reads[2]  += desc_reads;
+    expect_desc_reads += desc_reads;
+    desc_writes = 0;
+    desc_reads  = 0;
+  endtask
+
+  task automatic clk_wait(input int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic start_case(input string name, input int first_stop = -1);
+    @(negedge clk);
+    load_case(name);
+    agents_restart(0);
+    for (int tile = 0; tile < MAX_TILES; tile++) begin
+      ts_start_at[tile] = 0;
+    end
+    ts_stop = first_stop < 0 ? tiles : first_stop;
+    map_reads_mark[0] = vbr_macro_count_pkg::reads[4];
+    map_reads_mark[1] = vbr_macro_count_pkg::reads[5];
+    agents_on = 1'b1;
+  endtask
+
+  task automatic wait_tiles(input int count, input int limit_cycles);
+    longint start = cycle;
+    while (tiles_done < count) begin
+      @(negedge clk);
+      if (cycle - start > limit_cycles) begin
+        fail($sformatf("tile %0d not shaded within %0d cycles (beats sent to tile %0d, %0d requests, %0d returns)",
+                       tiles_done, limit_cycles, ts_tile, ca_request, returns_total));
+      end
+    end
+  endtask
+
+  task automatic wait_idle(input string what);
+    logic [31:0] status;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      apb_read(STATUS, status);
+      if (status[1:0] == 2'b11) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: STATUS %h never shows the block idle", what, status));
+  endtask
+
+  task automatic reset_both(input real length_ns);
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    #(length_ns);
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+  endtask
+
+  task automatic irq_expect(input bit level, input string what);
+    repeat (4) @(posedge pclk);
+    if (apb_irq !== level) begin
+      fail($sformatf("%s: apb_irq %b, expected %b", what, apb_irq, level));
+    end
+  endtask
+
+  task automatic program_tables(input bit enable_after);
+    apb_write(DRAW_COUNT, table_draw_count);
+    apb_write(PRIM_COUNT, table_prim_count);
+    if (enable_after) begin
+      apb_write(CTRL, 32'h1);
+    end
+  endtask
+
+  // ==========================================================================
+  // Rates
+  // ==========================================================================
+  task automatic report_rates(input int first, input int last);
+    longint run_cycles = 0;
+    longint run_count  = 0;
+    longint pixel_count = 0;
+    longint ret_cycles = 0;
+    longint ret_total  = 0;
+    for (int tile = first; tile <= last; tile++) begin
+      run_cycles  += run_last_cycle[tile] - run_first[tile] + 1;
+      run_count   += runs_taken[tile];
+      pixel_count += tile_pixels[tile];
+      if (ret_count[tile] > 0) begin
+        ret_cycles += ret_last[tile] - ret_first[tile] + 1;
+        ret_total  += ret_count[tile];
+      end
+    end
+    $display("FIGURE runs_per_kcycle %0d", run_count * 1000 / run_cycles);
+    $display("FIGURE pixels_per_kcycle %0d", pixel_count * 1000 / run_cycles);
+    $display("FIGURE returns_per_kcycle %0d", ret_total * 1000 / ret_cycles);
+    if (run_count * 1000 / run_cycles < 2000) begin
+      fail($sformatf("runs_per_kcycle %0d below 2000", run_count * 1000 / run_cycles));
+    end
+    if (pixel_count * 1000 / run_cycles < 8000) begin
+      fail($sformatf("pixels_per_kcycle %0d below 8000", pixel_count * 1000 / run_cycles));
+    end
+    if (ret_total * 1000 / ret_cycles < 1000) begin
+      fail($sformatf("returns_per_kcycle %0d below 1000", ret_total * 1000 / ret_cycles));
+    end
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+  task automatic bring_up(input string tables_name);
+    logic [31:0] value;
+    rst_n        = 1'b0;
+    presetn      = 1'b0;
+    #(100.0);
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+    clk_wait(8);
+    repeat (6) @(posedge pclk);
+    check_claims();
+    counts_start();
+    apb_read(CONFIG, value);
+    depth = int'(value[7:0]);
+    if (depth < 32 || depth > 64 || value[31:8] != 0) begin
+      fail($sformatf("CONFIG reads %h", value));
+    end
+    if (tables_name != "") begin
+      load_tables(tables_name);
+    end
+  endtask
+
+  task automatic finish_counts(input string what);
+    clk_wait(20);
+    counts_bring();
+    counts_check(what);
+  endtask
+
+  // --------------------------------------------------------------------------
+  task automatic test_workload();
+    longint period;
+    bring_up("tables_small");
+    start_case("workload", 0);
+    apb_write(CTRL, 32'h1);
+    @(negedge clk);
+    ts_stop = tiles;
+    wait_tiles(tiles, 20000);
+    report_rates(0, tiles - 1);
+    period = (pix_last_at[tiles - 1] - pix_last_at[2] + (tiles - 3) / 2) / (tiles - 3);
+    $display("FIGURE tile_cycles %0d", period);
+    $display("FIGURE full_load_start_ns %0d", longint'(ret_first_ns[2]));
+    $display("FIGURE full_load_end_ns %0d", longint'(ret_first_ns[tiles - 1]));
+    $display("FIGURE cycles %0d", pix_last_at[tiles - 1] - run_first[0] + 1);
+    if (period > 300) begin
+      fail($sformatf("tile_cycles %0d above 300", period));
+    end
+    finish_counts("workload");
+    $display("check workload: %0d tiles, %0d pixel words, %0d requests, %0d attribute reads checked",
+             tiles, pix_checks, req_checks, attr_checks);
+  endtask
+
+  // --------------------------------------------------------------------------
+  task automatic test_partial();
+    longint start;
+    bring_up("tables_small");
+    start_case("partial", 0);
+    apb_write(CTRL, 32'h1);
+    @(negedge clk);
+    start = cycle + 10;
+    for (int tile = 0; tile < tiles; tile++) begin
+      ts_start_at[tile] = start + tile * 4 * 290;
+    end
+    ts_stop = tiles;
+    $display("FIGURE partial_start_ns %0d", longint'($realtime + 10 * clk_period_ns));
+    wait_tiles(tiles, 20000);
+    while (cycle < start + tiles * 4 * 290) begin
+      @(negedge clk);
+    end
+    $display("FIGURE partial_end_ns %0d", longint'($realtime));
+    finish_counts("partial");
+    $display("check partial: %0d tiles, %0d pixel words, %0d requests, %0d attribute reads checked",
+             tiles, pix_checks, req_checks, attr_checks);
+  endtask
+
+  // --------------------------------------------------------------------------
+  task automatic test_idle();
+    bring_up("tables_small");
+    start_case("workload", 0);
+    apb_write(CTRL, 32'h1);
+    clk_wait(50);
+    finish_counts("tables loaded");
+    counts_start();
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    clk_wait(3000);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if (reads_now(macro) != 0 || writes_now(macro) != 0) begin
+        fail($sformatf("macro %0d accessed while idle", macro));
+      end
+    end
+    @(negedge clk);
+    zero_reads = 20;
+    clk_wait(40);
+    if (zero_reads != 0 || attr_checks != 20) begin
+      fail("idle attribute reads not all checked");
+    end
+    $display("check idle: no macro access in 3000 cycles, 20 idle attribute reads returned zero");
+  endtask
+
+  // --------------------------------------------------------------------------
+  task automatic test_stall();
+    longint window;
+    bring_up("tables_small");
+    start_case("stall", 0);
+    apb_write(CTRL, 32'h1);
+    @(negedge clk);
+    ts_stop = tiles;
+    wait_tiles(tiles, 20000);
+    // Runs resolve at the record rate for the first 128 runs, so the map is complete about 416 cycles in
+    window = pix_first[0] - run_first[0];
+    $display("FIGURE stall_tile_cycles %0d", window);
+    if (window > 256 + 160 + 15 + 40) begin
+      fail($sformatf("front-loaded tile complete %0d cycles after its first beat, more than about 431", window));
+    end
+    finish_counts("stall");
+    $display("check stall: %0d tiles, %0d pixel words, %0d requests, %0d attribute reads checked",
+             tiles, pix_checks, req_checks, attr_checks);
+  endtask
+
+  // --------------------------------------------------------------------------
+  task automatic test_random();
+    logic [31:0] value;
+    bring_up("tables_wide");
+    start_case("random", 0);
+    ts_gap_percent   = 30;
+    ca_random        = 1'b1;
+    ca_ready_percent = 70;
+    ca_max_latency   = 130;
+    sh_ready_percent = 65;
+    sh_read_percent  = 60;
+    sh_release_delay = 7;
+    sh_release_now   = 1'b0;
+    sh_early_percent = 30;
+    apb_write(IRQ_ENABLE, 32'h1F);
+    apb_write(CTRL, 32'h1);
+    @(negedge clk);
+    ts_stop = tiles;
+    for (int tile = 0; tile < tiles; tile++) begin
+      wait_tiles(tile + 1, 40000);
+      @(negedge clk);
+      sh_release_delay = int'($urandom % 40);
+      sh_ready_percent = 30 + int'($urandom % 71);
+      ca_ready_percent = 40 + int'($urandom % 61);
+    end
+    apb_read(ERRORS, value);
+    if (value !== 32'(case_errors)) begin
+      fail($sformatf("ERRORS %h after the random tiles, expected %h", value, case_errors));
+    end
+    irq_expect(case_errors != 0, "random");
+    finish_counts("random");
+    $display("check random: %0d tiles, %0d pixel words, %0d requests, %0d attribute reads checked, ERRORS %h",
+             tiles, pix_checks, req_checks, attr_checks, value);
+  endtask
+
+  // --------------------------------------------------------------------------
+  task automatic test_errors();
+    logic [31:0] value;
+    int expected;
+    bring_up("tables_small");
+    start_case("errors", 0);
+    apb_write(IRQ_ENABLE, 32'h1F);
+    apb_write(CTRL, 32'h1);
+    expected = 0;
+    irq_expect(1'b0, "no error yet");
+    for (int tile = 0; tile < tiles; tile++) begin
+      @(negedge clk);
+      ts_stop = tile + 1;
+      if (tile == tiles - 1) begin
+        stray_request   = 1'b1;
+        stray_duplicate = 1'b1;
+      end
+      wait_tiles(tile + 1, 20000);
+      wait_idle("errors");
+      expected |= tile_errors[tile];
+      if (tile == tiles - 1) begin
+        if (strays_sent != 1) begin
+          fail("bench: duplicate return not sent");
+        end
+        expected |= 32'h10;
+      end
+      apb_read(ERRORS, value);
+      if (value !== 32'(expected)) begin
+        fail($sformatf("ERRORS %h after error tile %0d, expected %h", value, tile, expected));
+      end
+      $display("check errors: tile %0d ERRORS %h", tile, value);
+      case (tile)
+        0: begin
+          irq_expect(1'b1, "LONG");
+          apb_write(ERRORS, 32'h1);
+          expected = 0;
+          apb_expect(ERRORS, 32'h0, "LONG cleared");
+          irq_expect(1'b0, "LONG cleared");
+        end
+        2: begin
+          irq_expect(1'b1, "SHORT and RANGE");
+          apb_write(IRQ_ENABLE, 32'h8);
+          irq_expect(1'b0, "SHORT and RANGE masked");
+        end
+        3: begin
+          irq_expect(1'b1, "FULL");
+          apb_write(ERRORS, 32'h6);
+          expected = 32'h8;
+          apb_expect(ERRORS, 32'h8, "SHORT and RANGE cleared");
+          irq_expect(1'b1, "FULL still set");
+          apb_write(ERRORS, 32'hFFFF_FFFF);
+          expected = 0;
+          apb_expect(ERRORS, 32'h0, "all cleared");
+          irq_expect(1'b0, "all cleared");
+          apb_write(IRQ_ENABLE, 32'h1F);
+        end
+        default: begin
+          irq_expect(expected != 0, "sticky bits");
+        end
+      endcase
+    end
+
+    // Stray tag while idle
+    apb_write(ERRORS, 32'h1F);
+    @(negedge clk);
+    stray_duplicate = 1'b0;
+    stray_tag       = 55;
+    stray_request   = 1'b1;
+    clk_wait(20);
+    apb_expect(ERRORS, 32'h10, "stray tag 55");
+    irq_expect(1'b1, "TAG");
+    apb_write(ERRORS, 32'h10);
+    @(negedge clk);
+    stray_tag     = 17;
+    stray_request = 1'b1;
+    clk_wait(20);
+    apb_expect(ERRORS, 32'h10, "stray tag 17");
+    apb_write(ERRORS, 32'h10);
+    irq_expect(1'b0, "TAG cleared");
+    finish_counts("errors");
+
+    // No draws: every number is out of range
+    apb_write(CTRL, 32'h0);
+    load_tables("tables_none");
+    start_case("errors_none", 1);
+    apb_write(CTRL, 32'h1);
+    wait_tiles(1, 20000);
+    wait_idle("errors_none");
+    apb_expect(ERRORS, 32'(tile_errors[0]), "DRAW_COUNT 0");
+    irq_expect(1'b1, "RANGE with no draws");
+    finish_counts("errors_none");
+  endtask
+
+  // --------------------------------------------------------------------------
+  task automatic check_tables_kept(input string what);
+    logic [31:0] value;
+    apb_expect(BASE0 + 12'h00C, 32'(table_base[3]), {what, ": BASE3 kept"});
+    apb_write(DESC_CTRL, 32'h002);
+    for (int word = 0; word < 8; word++) begin
+      apb_expect(DESC_DATA0 + 12'(4 * word), table_desc[2][word], {what, ": descriptor 2 kept"});
+    end
+  endtask
+
+  task automatic feed(input int count);
+    @(negedge clk);
+    ts_stop = ts_tile + count > tiles ? tiles : ts_tile + count;
+  endtask
+
+  task automatic wait_outstanding(input int count);
+    longint start = cycle;
+    while (unanswered < count) begin
+      @(negedge clk);
+      if (cycle - start > 20000) begin
+        fail("no traffic before the reset");
+      end
+    end
+  endtask
+
+  task automatic resume_after_reset(input string what);
+    logic [31:0] value;
+    bit error;
+    bit abandoned;
+    // wait until the APB side serves again
+    repeat (6) @(posedge pclk);
+    apb_expect(ERRORS, 32'h0, {what, ": ERRORS after reset"});
+    if (test_bist_done !== 1'b0 || test_bist_fail !== 1'b0) begin
+      fail({what, ": BIST outputs after reset"});
+    end
+    check_tables_kept(what);
+    program_tables(1'b1);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [31:0] old_value;
+    bit error;
+    bit abandoned;
+    int done_before;
+    bring_up("tables_small");
+    start_case("resets", 0);
+    ca_random        = 1'b1;
+    ca_max_latency   = 60;
+    ca_ready_percent = 90;
+    sh_release_delay = 3;
+    sh_release_now   = 1'b0;
+    apb_write(CTRL, 32'h1);
+    feed(3);
+
+    // rst_n alone, mid-traffic, with returns, reads and releases during it
+    wait_tiles(1, 20000);
+    wait_outstanding(20);
+    done_before  = tiles_done;
+    reset_inject = 1'b1;
+    rst_n = 1'b0;
+    fork
+      begin
+        #(5.0);
+        apb_access(1'b0, STATUS, 32'd0, value, error, abandoned);
+        if (!error) begin
+          fail("APB read during the clk reset completes without pslverr");
+        end
+      end
+      #(40.0);
+    join
+    rst_n = 1'b1;
+    reset_inject = 1'b0;
+    $display("check resets: rst_n alone at %0.1f ns, tile %0d restarts", $realtime, ts_tile);
+    clk_wait(3);
+    @(negedge clk);
+    zero_reads = 2;
+    resume_after_reset("rst_n alone");
+    feed(2);
+    wait_tiles(ts_stop, 20000);
+
+    // rst_n alone, then a return, a read and a release in the first cycle after it
+    feed(3);
+    wait_outstanding(20);
+    rst_n = 1'b0;
+    #(40.0);
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
+    @(negedge clk);
+    pin_probe = 1'b1;
+    repeat (6) @(posedge pclk);
+    apb_expect(ERRORS, 32'h10, "return in the first cycle after rst_n");
+    apb_write(ERRORS, 32'h10);
+    check_tables_kept("first cycle");
+    program_tables(1'b1);
+    feed(2);
+    wait_tiles(ts_stop, 20000);
+
+    // presetn alone in mid-access: the clk side keeps going
+    feed(2);
+    for (int offset = 0; offset < 4; offset++) begin
+      apb_read(IRQ_ENABLE, old_value);
+      fork
+        apb_access(1'b1, IRQ_ENABLE, 32'h15 ^ 32'(offset), value, error, abandoned);
+        begin
+          #(3.0 + 7.31 * offset);
+          presetn = 1'b0;
+          #(40.0);
+          presetn = 1'b1;
+        end
+      join
+      // an access in the first pclk cycle after presetn
+      apb_access(1'b0, IRQ_ENABLE, 32'd0, value, error, abandoned);
+      repeat (4) @(posedge pclk);
+      apb_read(IRQ_ENABLE, value);
+      if (value !== old_value && value !== (32'h15 ^ 32'(offset))) begin
+        fail($sformatf("IRQ_ENABLE %h after presetn in an access, expected %h or %h", value, old_value, 32'h15 ^ 32'(offset)));
+      end
+      apb_write(IRQ_ENABLE, 32'h0);
+    end
+    $display("check resets: presetn alone in four phases of an access");
+    wait_tiles(ts_stop, 20000);
+
+    // Both together, mid-traffic and mid-access
+    feed(3);
+    wait_outstanding(10);
+    fork
+      apb_access(1'b1, IRQ_ENABLE, 32'h3, value, error, abandoned);
+      begin
+        #(12.0);
+        reset_both(40.0);
+      end
+    join
+    apb_access(1'b0, STATUS, 32'd0, value, error, abandoned);
+    resume_after_reset("both");
+    feed(2);
+    wait_tiles(ts_stop, 20000);
+
+    // rst_n in each phase of a table write; the base table keeps its contents
+    apb_write(CTRL, 32'h0);
+    wait_idle("before the sweep");
+    for (int offset = 0; offset < 12; offset++) begin
+      apb_read(BASE0 + 12'h01C, old_value);
+      fork
+        apb_access(1'b1, BASE0 + 12'h01C, 32'(offset * 4099 + 77), value, error, abandoned);
+        begin
+          #(1.3 + 7.37 * offset);
+          rst_n = 1'b0;
+          #(40.0);
+          rst_n = 1'b1;
+        end
+      join
+      repeat (7) @(posedge pclk);
+      apb_read(BASE0 + 12'h01C, value);
+      if (!error && !abandoned && value !== 32'(offset * 4099 + 77)) begin
+        fail($sformatf("BASE7 %h after a completed write and rst_n at offset %0d", value, offset));
+      end
+      if (value !== old_value && value !== 32'(offset * 4099 + 77)) begin
+        fail($sformatf("BASE7 %h after rst_n at offset %0d, expected %h or %h", value, offset, old_value, offset * 4099 + 77));
+      end
+    end
+    $display("check resets: rst_n in 12 phases of an APB write");
+    apb_write(BASE0 + 12'h01C, 32'(table_base[7]));
+    program_tables(1'b1);
+    feed(tiles);
+    wait_tiles(tiles, 40000);
+    $display("check resets: %0d tiles finished, %0d pixel words, %0d requests, %0d attribute reads checked",
+             tiles, pix_checks, req_checks, attr_checks);
+  endtask
+
+  // --------------------------------------------------------------------------
+  task automatic test_apb();
+    logic [31:0] value;
+    logic [31:0] status_before;
+    bit error;
+    bit abandoned;
+    logic [11:0] unmapped [8];
+    bring_up("");
+
+    // Register resets and fields
+    apb_read(STATUS, value);
+    if (value[1:0] != 2'b11 || value[4:2] != 3'b000 || value[31:5] != 0) begin
+      fail($sformatf("STATUS %h after reset", value));
+    end
+    apb_expect(ERRORS, 32'h0, "ERRORS after reset");
+    apb_expect(BIST_MAP, 32'h0, "BIST_MAP after reset");
+    apb_write(CTRL, 32'hFFFF_FFFC);
+    apb_expect(CTRL, 32'h0, "CTRL unused bits");
+    apb_write(CTRL, 32'h1);
+    apb_expect(CTRL, 32'h1, "ENABLE");
+    apb_write(CTRL, 32'h0);
+    apb_write(IRQ_ENABLE, 32'hFFFF_FFFF);
+    apb_expect(IRQ_ENABLE, 32'h1F, "IRQ_ENABLE width");
+    apb_write(IRQ_ENABLE, 32'h0A);
+    apb_expect(IRQ_ENABLE, 32'h0A, "IRQ_ENABLE");
+    irq_expect(1'b0, "no error");
+    apb_write(IRQ_ENABLE, 32'h0);
+    apb_write(ERRORS, 32'hFFFF_FFFF);
+    apb_expect(ERRORS, 32'h0, "ERRORS write one to clear");
+    apb_write(DRAW_COUNT, 32'hFFFF_FF85);
+    apb_expect(DRAW_COUNT, 32'h05, "DRAW_COUNT width");
+    apb_write(DRAW_COUNT, 32'(depth));
+    apb_expect(DRAW_COUNT, 32'(depth), "DRAW_COUNT at BASE_DEPTH");
+    apb_write(PRIM_COUNT, 32'hFFF1_2345);
+    apb_expect(PRIM_COUNT, 32'h1_2345, "PRIM_COUNT width");
+    for (int word = 0; word < 8; word++) begin
+      apb_write(DESC_DATA0 + 12'(4 * word), 32'hA5C3_0000 ^ (32'(word) * 32'h0101_0101));
+    end
+    for (int word = 0; word < 8; word++) begin
+      apb_expect(DESC_DATA0 + 12'(4 * word), 32'hA5C3_0000 ^ (32'(word) * 32'h0101_0101), "DESC_DATA");
+    end
+    apb_write(DESC_CTRL, 32'h0000_0129);
+    for (int word = 0; word < 8; word++) begin
+      apb_write(DESC_DATA0 + 12'(4 * word), 32'h0);
+    end
+    apb_expect(DESC_CTRL, 32'h0, "DESC_CTRL reads zero");
+    apb_write(DESC_CTRL, 32'h0000_0029);
+    for (int word = 0; word < 8; word++) begin
+      apb_expect(DESC_DATA0 + 12'(4 * word), 32'hA5C3_0000 ^ (32'(word) * 32'h0101_0101), "descriptor 41 read back");
+    end
+    for (int entry = 0; entry < depth; entry++) begin
+      apb_write(BASE0 + 12'(4 * entry), 32'hABC0_0000 | 32'(entry * 20011));
+    end
+    for (int entry = 0; entry < depth; entry++) begin
+      apb_expect(BASE0 + 12'(4 * entry), 32'(entry * 20011) & 32'hF_FFFF, "BASE width");
+    end
+    $display("check apb: every register read back, %0d base entries", depth);
+
+    // Unmapped addresses and read-only registers
+    unmapped = '{12'h020, 12'h03C, 12'h064, 12'h080, 12'h0FC, 12'(BASE0 + 4 * depth), 12'h800, 12'hFFC};
+    for (int index = 0; index < 8; index++) begin
+      apb_read(unmapped[index], value, 1'b1);
+      apb_write(unmapped[index], 32'hFFFF_FFFF, 1'b1);
+    end
+    apb_expect(CONFIG, 32'(depth), "CONFIG");
+    apb_read(STATUS, status_before);
+    apb_access(1'b1, STATUS, 32'hFFFF_FFFF, value, error, abandoned);
+    apb_expect(STATUS, status_before, "STATUS after a write");
+    apb_access(1'b1, CONFIG, 32'h0, value, error, abandoned);
+    apb_expect(CONFIG, 32'(depth), "CONFIG after a write");
+    apb_access(1'b1, BIST_MAP, 32'hFFFF_FFFF, value, error, abandoned);
+    apb_expect(BIST_MAP, 32'h0, "BIST_MAP after a write");
+    $display("check apb: unmapped addresses complete with pslverr");
+
+    // Tables, then refused writes while enabled
+    load_tables("tables_small");
+    start_case("apb", 0);
+    sh_hold_release = 1'b1;
+    apb_write(CTRL, 32'h1);
+    apb_write(BASE0 + 12'h00C, 32'h1234, 1'b1);
+    apb_write(DRAW_COUNT, 32'h1, 1'b1);
+    apb_write(PRIM_COUNT, 32'h1, 1'b1);
+    apb_write(DESC_CTRL, 32'h102, 1'b1);
+    apb_write(CTRL, 32'h3, 1'b1);
+    apb_expect(CTRL, 32'h1, "CTRL after a refused BIST start");
+    apb_expect(BASE0 + 12'h00C, 32'(table_base[3]), "BASE3 after a refused write");
+    apb_expect(DRAW_COUNT, table_draw_count, "DRAW_COUNT after a refused write");
+
+    // Disable in mid-tile: the tile completes and the next is held
+    @(negedge clk);
+    ts_stop = tiles;
+    while (ts_beat < 5) begin
+      @(negedge clk);
+    end
+    ts_hold = 1'b1;
+    apb_write(CTRL, 32'h0);
+    apb_read(STATUS, value);
+    if (value[0] !== 1'b0 || value[1] !== 1'b0) begin
+      fail($sformatf("STATUS %h while a tile is built", value));
+    end
+    apb_write(PRIM_COUNT, 32'h1, 1'b1);
+    apb_write(DESC_CTRL, 32'h102, 1'b1);
+    apb_expect(PRIM_COUNT, table_prim_count, "PRIM_COUNT after a refused write while building");
+    @(negedge clk);
+    ts_hold = 1'b0;
+    while (ts_tile == 0) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    ts_forbid = 1'b1;
+    while (!sh_last_taken) begin
+      @(negedge clk);
+    end
+    clk_wait(300);
+    if (ts_tile != 1) begin
+      fail("a beat of the next tile was accepted while disabled");
+    end
+    apb_read(STATUS, value);
+    if (value[1:0] !== 2'b01) begin
+      fail($sformatf("STATUS %h with a tile held by the shader, expected BUILD_IDLE 1 and IDLE 0", value));
+    end
+    apb_write(CTRL, 32'h2, 1'b1);
+    apb_read(STATUS, value);
+    if (value[4] !== 1'b0) begin
+      fail("BIST started while a tile is held");
+    end
+    apb_write(DRAW_COUNT, table_draw_count);
+    @(negedge clk);
+    sh_hold_release = 1'b0;
+    wait_tiles(1, 20000);
+    wait_idle("apb");
+    @(negedge clk);
+    ts_forbid = 1'b0;
+    apb_write(CTRL, 32'h1);
+    wait_tiles(tiles, 40000);
+    wait_idle("apb end");
+    apb_expect(ERRORS, 32'(case_errors), "ERRORS after the apb tiles");
+    finish_counts("apb");
+    $display("check apb: disable in mid-tile held the next tile, refused writes changed nothing");
+  endtask
+
+  // --------------------------------------------------------------------------
+  task automatic bist_run(input bit by_pin, input int fault, input string what);
+    logic [31:0] value;
+    longint start;
+    longint took;
+    longint before_reads [MACROS];
+    longint before_writes [MACROS];
+    for (int macro = 0; macro < MACROS; macro++) begin
+      before_reads[macro]  = vbr_macro_count_pkg::reads[macro];
+      before_writes[macro] = vbr_macro_count_pkg::writes[macro];
+    end
+    vbr_macro_count_pkg::fault_macro   = fault;
+    vbr_macro_count_pkg::fault_address = 8'h2D;
+    vbr_macro_count_pkg::fault_bit     = 37;
+    @(negedge clk);
+    bist_quiet = 1'b1;
+    if (by_pin) begin
+      test_bist_en = 1'b1;
+      start = cycle;
+    end
+    else begin
+      apb_write(CTRL, 32'h2);
+      start = cycle;
+    end
+    if (by_pin) begin
+      apb_read(STATUS, value);
+      if (value[4] !== 1'b1 || value[2] !== 1'b0) begin
+        fail($sformatf("%s: STATUS %h while BIST runs", what, value));
+      end
+    end
+    while (test_bist_done !== 1'b1) begin
+      @(negedge clk);
+      if (cycle - start > 3000) begin
+        fail($sformatf("%s: BIST not done in 3000 cycles", what));
+      end
+    end
+    took = cycle - start;
+    if (by_pin) begin
+      $display("FIGURE bist_cycles %0d", took);
+    end
+    if (by_pin && took > 2560 + 8 + 3) begin
+      fail($sformatf("%s: BIST took %0d cycles from test_bist_en", what, took));
+    end
+    test_bist_en = 1'b0;
+    clk_wait(20);
+    bist_quiet = 1'b0;
+    vbr_macro_count_pkg::fault_macro = -1;
+    if (test_bist_fail !== (fault >= 0)) begin
+      fail($sformatf("%s: test_bist_fail %b", what, test_bist_fail));
+    end
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if (longint'(vbr_macro_count_pkg::reads[macro]) - before_reads[macro] != 5 * MACRO_WORDS[macro] ||
+          longint'(vbr_macro_count_pkg::writes[macro]) - before_writes[macro] != 5 * MACRO_WORDS[macro]) begin
+        fail($sformatf("%s: macro %0d had %0d reads and %0d writes in BIST, expected %0d each", what, macro,
+                       longint'(vbr_macro_count_pkg::reads[macro]) - before_reads[macro],
+                       longint'(vbr_macro_count_pkg::writes[macro]) - before_writes[macro], 5 * MACRO_WORDS[macro]));
+      end
+    end
+    repeat (6) @(posedge pclk);
+    apb_read(STATUS, value);
+    if (value[4:2] !== {1'b0, fault >= 0, 1'b1}) begin
+      fail($sformatf("%s: STATUS %h after BIST", what, value));
+    end
+    apb_expect(BIST_MAP, fault >= 0 ? 32'(1) << fault : 32'h0, {what, ": BIST_MAP"});
+    $display("check bist: %s in %0d cycles, test_bist_fail %b, every macro word marched", what, took, test_bist_fail);
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] value;
+    bring_up("tables_small");
+    start_case("bist", 0);
+
+    // Refused while enabled and while a tile is held
+    apb_write(CTRL, 32'h1);
+    apb_write(CTRL, 32'h3, 1'b1);
+    @(negedge clk);
+    sh_hold_release = 1'b1;
+    ts_stop = 1;
+    while (!sh_last_taken) begin
+      @(negedge clk);
+    end
+    apb_write(CTRL, 32'h0);
+    apb_write(CTRL, 32'h2, 1'b1);
+    apb_read(STATUS, value);
+    if (value[4] !== 1'b0) begin
+      fail("BIST started while a tile is held");
+    end
+    @(negedge clk);
+    sh_hold_release = 1'b0;
+    wait_tiles(1, 20000);
+    wait_idle("bist");
+    finish_counts("before BIST");
+
+    // By the pin, passing, then by APB with a stuck bit, then by APB passing
+    bist_run(1'b1, -1, "test_bist_en");
+    bist_run(1'b0, 11, "APB start with a stuck bit in u_bank5");
+    bist_run(1'b0, 4, "APB start with a stuck bit in u_map0");
+    bist_run(1'b0, -1, "APB start");
+
+    // Tables reloaded, then the second tile
+    wait_idle("after BIST");
+    counts_start();
+    load_tables("tables_small");
+    @(negedge clk);
+    agents_restart(1);
+    map_reads_mark[0] = vbr_macro_count_pkg::reads[4];
+    map_reads_mark[1] = vbr_macro_count_pkg::reads[5];
+    buffers_alternate = 1'b0;
+    ts_stop = tiles;
+    apb_write(CTRL, 32'h1);
+    wait_tiles(tiles, 20000);
+    wait_idle("after the reloaded tile");
+    finish_counts("after BIST");
+    $display("check bist: tile after BIST and table reload matches");
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  real watchdog_ns = 400000.0;
+
+  initial begin
+    rst_n        = 1'b0;
+    presetn      = 1'b0;
+    run_valid    = 1'b0;
+    run_data     = '0;
+    run_last     = 1'b0;
+    req_ready    = 1'b0;
+    ret_valid    = 1'b0;
+    ret_tag      = '0;
+    ret_data     = '0;
+    pix_ready    = 1'b0;
+    attr_valid   = 1'b0;
+    attr_addr    = '0;
+    attr_release = 1'b0;
+    apb_psel     = 1'b0;
+    apb_penable  = 1'b0;
+    apb_pwrite   = 1'b0;
+    apb_paddr    = '0;
+    apb_pwdata   = '0;
+    test_mode    = 1'b0;
+    test_scan_en = 1'b0;
+    test_scan_in = '0;
+    test_bist_en = 1'b0;
+    tiles        = 0;
+    attr_hold    = '0;
+    returns_total = 0;
+    attr_checks  = 0;
+    pix_checks   = 0;
+    req_checks   = 0;
+    vbr_macro_count_pkg::fault_macro = -1;
+    for (int tile = 0; tile < MAX_TILES; tile++) begin
+      ts_start_at[tile] = 0;
+    end
+    agents_restart(0);
+    void'($value$plusargs("test=%s", test_name));
+    $display("test %s, clk period %0.3f ns", test_name, clk_period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "partial":  test_partial();
+      "idle":     test_idle();
+      "stall":    test_stall();
+      "random":   test_random();
+      "errors":   test_errors();
+      "resets":   test_resets();
+      "apb":      test_apb();
+      "bist":     test_bist();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+    pass();
+  end
+
+  initial begin
+    #(watchdog_ns);
+    fail("watchdog");
+  end
+
+endmodule
