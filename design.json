@@ -31,7 +31,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=partial", "+test=idle", "+test=stall", "+test=random",
-                 "+test=errors", "+test=resets", "+test=apb", "+test=bist"]
+                 "+test=errors", "+test=resets", "+test=apb", "+test=bist",
+                 "+test=long"]
   },
   "spec": "doc/specification.rst",
   "model": "model/vbr_model.py",

@@ -18,7 +18,7 @@ instances of ``vbr_lane``.
 Instance     Module          Function
 ===========  ==============  ==========================================================
 u_ingest     vbr_ingest      beat port, run buffers, length count, cut and pad, pair issue
-u_base       vbr_base        base table, 96 comparators, draw select for both lanes
+u_base       vbr_base        base table, one comparator per entry and lane, draw select
 u_ordinal    vbr_ordinal     128-entry dictionary, two lookups a cycle, ordinal allocation
 u_lane0/1    vbr_lane        descriptor copy, reciprocal multiply, instance and primitive
 u_expand     vbr_expand      word assembly, pixel maps, map reads for the shade side

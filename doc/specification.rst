@@ -106,7 +106,7 @@ disabled (section 6.3) or when its buffers fill.
 ---------------
 
 The bin's draws are held in two tables. The base table holds ``BASE_DEPTH``
-(48) 20-bit base numbers, which software writes in ascending order. The
+(32) 20-bit base numbers, which software writes in ascending order. The
 descriptor table holds one 256-bit descriptor per draw. ``DRAW_COUNT`` gives
 the number of draws in use and ``PRIM_COUNT`` the first number past the
 last draw.

@@ -172,6 +172,51 @@ def empty_tile():
     return [[vbr.run_word(0, index) for index in range(8)]]
 
 
+def late_last_tile(rng, tables, crossing, position=0):
+    """64 beats that reach pixel 2048, then a run_last beat with a new number."""
+    numbers = in_range_numbers(rng, tables, 41)
+    fresh = numbers.pop()
+    runs = [vbr.run_word(4, numbers[index % 40]) for index in range(512)]
+    if crossing:
+        runs[511] = vbr.run_word(10, numbers[7])
+    beats = vbr.pack_runs(runs)
+    last = [vbr.run_word(0, fresh)] * 8
+    last[position] = vbr.run_word(6, fresh)
+    if crossing:
+        last[position + 1] = vbr.run_word(9, numbers[3])
+    beats.append(last)
+    return beats
+
+
+# ----------------------------------------------------------------------------
+# Full base table
+# ----------------------------------------------------------------------------
+BASE_DEPTH = 32
+
+
+def tables_full(rng):
+    base = sorted(rng.sample(range(64, 900000), BASE_DEPTH - 1))
+    base = [40] + base
+    per_instance = [rng.choice([1, 3, 64, 1000, rng.randrange(1, 1 << 20)]) for _ in range(BASE_DEPTH)]
+    descriptors = {index: make_descriptor(rng, p) for index, p in enumerate(per_instance)}
+    return vbr.Tables(base, BASE_DEPTH, base[-1] + 5000, descriptors)
+
+
+def past_end_tile(rng, tables):
+    """Numbers of the last draw around its end, PRIM_COUNT and beyond."""
+    end = tables.prim_count
+    edge = [end - 1, end, end + 1, end - 2, 0xFFFFE, end]
+    numbers = in_range_numbers(rng, tables, 30)
+    runs = []
+    for index, length in enumerate(lengths_to(rng, 2048, 2, 30)):
+        if index % 4 == 1:
+            number = edge[(index // 4) % len(edge)]
+        else:
+            number = rng.choice(numbers)
+        runs.append(vbr.run_word(length, number))
+    return vbr.pack_runs(runs)
+
+
 # ----------------------------------------------------------------------------
 # Output
 # ----------------------------------------------------------------------------
@@ -243,6 +288,16 @@ def main():
     write_case("resets", small, [mixed_tile(rng, small, 40, 4, 12) for _ in range(16)])
     write_case("apb", small, [mixed_tile(rng, small, rng.randint(10, 128), 1, 24, empty=0.1) for _ in range(4)])
     write_case("bist", small, [mixed_tile(rng, small, 100, 1, 30) for _ in range(2)])
+
+    # Directed cases, drawn apart so that the cases above stay as they are
+    rng = random.Random(20250917)
+    write_case("long", small, [late_last_tile(rng, small, False, position) for position in (0, 2, 4, 6)] +
+               [mixed_tile(rng, small, 30, 1, 20)])
+    write_case("long_clear", small, [late_last_tile(rng, small, True), mixed_tile(rng, small, 30, 1, 20)])
+    full = tables_full(rng)
+    write_tables("tables_full", full)
+    write_case("range_full", full, [past_end_tile(rng, full), mixed_tile(rng, full, 60, 1, 20)])
+    write_case("resets_mid", small, [mixed_tile(rng, small, 40, 4, 12) for _ in range(3)])
 
 
 if __name__ == "__main__":

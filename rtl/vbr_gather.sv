@@ -99,13 +99,10 @@ module vbr_gather (
   logic                push_first;
   logic                push_second;
   logic [1:0]          push_count;
-  (* keep *)
   logic [QUEUE_DEPTH-1:0] queue_write;
   record_t             lane0_record;
   record_t             lane1_record;
-  (* keep *)
   logic                even_takes_lane0;
-  (* keep *)
   logic                odd_takes_lane0;
   record_t             even_record;
   record_t             odd_record;
@@ -281,9 +278,7 @@ module vbr_gather (
 
   // First record at the tail, the second behind it. Only a lane 0 record
   // at the tail comes from lane 0, so each data select is a single gate on
-  // the lane valid and the lane valid itself drives few loads. The selects
-  // and write enables are kept as nets so that synthesis does not spread
-  // the tail parity and the valids over the 111 bits of every entry.
+  // the lane valid and the lane valid itself drives few loads.
   assign even_takes_lane0 = lane0_record_valid & ~queue_tail_odd;
   assign odd_takes_lane0  = lane0_record_valid & queue_tail_odd;
   assign even_record      = even_takes_lane0 ? lane0_record : lane1_record;

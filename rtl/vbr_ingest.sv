@@ -109,7 +109,6 @@ module vbr_ingest (
     logic         tile_open;
     logic         tile_slot;
     logic         term_pending;
-    logic         long_seen;
     logic [11:0]  space;
 
     // length cut
@@ -408,16 +407,13 @@ module vbr_ingest (
         if (rst) begin
             tile_open <= 1'b0;
             tile_slot <= 1'b0;
-            long_seen <= 1'b0;
             space     <= TILE_PIXELS;
         end else if (issue_term) begin
             tile_open <= 1'b0;
             tile_slot <= !tile_slot;
-            long_seen <= 1'b0;
             space     <= TILE_PIXELS;
         end else if (issue_beat) begin
             tile_open <= 1'b1;
-            long_seen <= long_seen | cut1;
             space     <= space_after;
         end
     end
@@ -433,7 +429,7 @@ module vbr_ingest (
             error_short <= 1'b0;
         end else begin
             pair_valid  <= issue;
-            error_long  <= issue_beat & cut1 & !long_seen;
+            error_long  <= issue_beat & cut1;
             error_short <= issue_term & (space != 12'd0);
         end
     end

@@ -4,6 +4,6 @@
 
 package vbr_pkg;
 
-  localparam int BASE_DEPTH = 48;
+  localparam int BASE_DEPTH = 32;
 
 endpackage

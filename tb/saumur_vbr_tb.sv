@@ -441,7 +441,10 @@ module saumur_vbr_tb;
   int  sh_read_percent  = 100;
   int  sh_release_delay = 0;
   bit  sh_release_now   = 1'b1;
-  bit  ts_hold          = 1'b0;
+  int  ts_pause_beat    = -1;
+  int  ts_pause_cycles  = 0;
+  longint ts_pause_until = 0;
+  bit  pix_forbid       = 1'b0;
   int  sh_early_percent = 0;
   bit  sh_hold_release  = 1'b0;
   int  zero_reads       = 0;
@@ -652,11 +655,15 @@ module saumur_vbr_tb;
         end
         ts_beat++;
         ts_wait = 0;
+        if (ts_beat == ts_pause_beat) begin
+          ts_pause_until = cycle + ts_pause_cycles;
+        end
       end
       if (run_valid && !run_ready) begin
         run_valid <= 1'b1;
       end
-      else if (!ts_hold && ts_tile < ts_stop && reset_seen && cycle >= ts_start_at[ts_tile] && !chance(ts_gap_percent)) begin
+      else if (ts_tile < ts_stop && reset_seen && cycle >= ts_start_at[ts_tile] &&
+               !(ts_beat == ts_pause_beat && cycle < ts_pause_until) && !chance(ts_gap_percent)) begin
         run_valid <= 1'b1;
         run_data  <= beat_mem[ts_beat][255:0];
         run_last  <= beat_mem[ts_beat][256];
@@ -759,6 +766,9 @@ module saumur_vbr_tb;
       // ------------------------------------------------------------------
       // Shader: pixel words
       // ------------------------------------------------------------------
+      if (pix_forbid && pix_valid) begin
+        fail($sformatf("tile %0d offered to the shader before its run_last beat", sh_tile));
+      end
       if (pix_valid && pix_ready) begin
         if (sh_tile >= tiles) begin
           fail($sformatf("pixel word %h beyond the last tile", pix_data));
@@ -1054,6 +1064,7 @@ module saumur_vbr_tb;
       ts_start_at[tile] = 0;
     end
     ts_stop = first_stop < 0 ? tiles : first_stop;
+    ts_pause_beat = -1;
     map_reads_mark[0] = vbr_macro_count_pkg::reads[4];
     map_reads_mark[1] = vbr_macro_count_pkg::reads[5];
     agents_on = 1'b1;
@@ -1296,6 +1307,7 @@ module saumur_vbr_tb;
   task automatic test_errors();
     logic [31:0] value;
     int expected;
+    int edge_runs;
     bring_up("tables_small");
     start_case("errors", 0);
     apb_write(IRQ_ENABLE, 32'h1F);
@@ -1383,6 +1395,156 @@ module saumur_vbr_tb;
     apb_expect(ERRORS, 32'(tile_errors[0]), "DRAW_COUNT 0");
     irq_expect(1'b1, "RANGE with no draws");
     finish_counts("errors_none");
+
+    // Over-long tiles: 64 beats reach pixel 2048 and run_last comes 400 cycles later
+    apb_write(CTRL, 32'h0);
+    load_tables("tables_small");
+    apb_write(ERRORS, 32'h1F);
+    start_case("long", 0);
+    apb_write(CTRL, 32'h1);
+    for (int tile = 0; tile < tiles - 1; tile++) begin
+      long_tile_start(tile, 400);
+      long_tile_pause(tile, "long");
+      clk_wait(250);
+      apb_expect(ERRORS, 32'h0, "2048 pixels in 64 beats, before run_last");
+      long_tile_end(tile, "long");
+      apb_read(ERRORS, value);
+      if (value !== 32'h1) begin
+        fail($sformatf("ERRORS %h after over-long tile %0d with a run past pixel 2047 in its run_last beat, expected LONG",
+                       value, tile));
+      end
+      apb_write(ERRORS, 32'h1);
+    end
+    long_tile_rest("long");
+    apb_expect(ERRORS, 32'(tile_errors[tiles - 1]), "after the long case");
+    finish_counts("long");
+
+    // Every draw in use, numbers at PRIM_COUNT and past it
+    apb_write(CTRL, 32'h0);
+    if (depth != 32) begin
+      fail($sformatf("tables_full is written for a BASE_DEPTH of 32, CONFIG gives %0d", depth));
+    end
+    load_tables("tables_full");
+    apb_expect(DRAW_COUNT, 32'(depth), "DRAW_COUNT with every draw in use");
+    apb_write(ERRORS, 32'h1F);
+    start_case("range_full", 1);
+    edge_runs = 0;
+    for (int beat = 0; beat < tile_beats[0]; beat++) begin
+      for (int run = 0; run < 8; run++) begin
+        if (beat_mem[beat][32 * run + 20 +: 12] != 0 && beat_mem[beat][32 * run +: 20] == table_prim_count[19:0]) begin
+          edge_runs++;
+        end
+      end
+    end
+    if (edge_runs == 0) begin
+      fail("bench: range_full tile 0 has no run numbered PRIM_COUNT");
+    end
+    apb_write(CTRL, 32'h1);
+    wait_tiles(1, 20000);
+    wait_idle("range_full");
+    if (tile_errors[0] != 32'h4) begin
+      fail($sformatf("bench: range_full tile 0 has errors %h, expected RANGE alone", tile_errors[0]));
+    end
+    apb_expect(ERRORS, 32'h4, "numbers at and past PRIM_COUNT with every draw in use");
+    feed(1);
+    wait_tiles(tiles, 20000);
+    wait_idle("range_full end");
+    apb_expect(ERRORS, 32'(case_errors), "after the range_full case");
+    if (ca_request != tile_req_base[tiles]) begin
+      fail($sformatf("range_full: %0d requests, expected %0d", ca_request, tile_req_base[tiles]));
+    end
+    $display("check range_full: %0d draws, %0d runs numbered PRIM_COUNT %h, ERRORS %h", depth, edge_runs,
+             table_prim_count, case_errors);
+    finish_counts("range_full");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Over-long tile steps, shared by the errors and long tests
+  // --------------------------------------------------------------------------
+  longint long_pause_from;
+
+  task automatic long_tile_start(input int tile, input int pause_cycles);
+    if (tile_beats[tile] != 65) begin
+      fail($sformatf("bench: over-long tile %0d has %0d beats, expected 65", tile, tile_beats[tile]));
+    end
+    @(negedge clk);
+    ts_pause_beat   = tile_beat_base[tile] + 64;
+    ts_pause_cycles = pause_cycles;
+    ts_pause_until  = 64'h7FFF_FFFF_FFFF_FFFF;
+    ts_stop         = tile + 1;
+  endtask
+
+  task automatic long_tile_pause(input int tile, input string what);
+    longint start = cycle;
+    while (ts_beat < tile_beat_base[tile] + 64) begin
+      @(negedge clk);
+      if (cycle - start > 5000) begin
+        fail($sformatf("%s: first 64 beats of tile %0d not accepted", what, tile));
+      end
+    end
+    long_pause_from = cycle;
+    pix_forbid = 1'b1;
+  endtask
+
+  task automatic long_tile_end(input int tile, input string what);
+    while (ts_tile == tile) begin
+      @(negedge clk);
+    end
+    pix_forbid = 1'b0;
+    if (run_last_cycle[tile] - long_pause_from < 390) begin
+      fail($sformatf("bench: %s run_last beat only %0d cycles after beat 63", what, run_last_cycle[tile] - long_pause_from));
+    end
+    wait_tiles(tile + 1, 20000);
+    wait_idle(what);
+    if (pix_first[tile] <= run_last_cycle[tile]) begin
+      fail($sformatf("%s: tile %0d first pixel word at cycle %0d, run_last beat at %0d", what, tile, pix_first[tile],
+                     run_last_cycle[tile]));
+    end
+    if (ca_request != tile_req_base[tile + 1]) begin
+      fail($sformatf("%s: %0d requests after over-long tile %0d, expected %0d", what, ca_request, tile,
+                     tile_req_base[tile + 1]));
+    end
+    $display("check %s: tile %0d run_last %0d cycles after beat 63, first pixel word %0d cycles after run_last", what,
+             tile, run_last_cycle[tile] - long_pause_from, pix_first[tile] - run_last_cycle[tile]);
+  endtask
+
+  task automatic long_tile_rest(input string what);
+    feed(tiles);
+    wait_tiles(tiles, 20000);
+    wait_idle({what, " end"});
+    clk_wait(300);
+    if (tiles_done != tiles || ca_request != tile_req_base[tiles] || req_valid || pix_valid) begin
+      fail($sformatf("%s: %0d tiles shaded and %0d requests, expected %0d and %0d", what, tiles_done, ca_request,
+                     tiles, tile_req_base[tiles]));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  task automatic test_long();
+    logic [31:0] before_clear;
+    logic [31:0] after_tile;
+    bring_up("tables_small");
+    start_case("long_clear", 0);
+    long_tile_start(0, 1000000);
+    apb_write(CTRL, 32'h1);
+    long_tile_pause(0, "long_clear");
+
+    // ERRORS cleared after the crossing run, then the discarded runs let in
+    clk_wait(400);
+    apb_read(ERRORS, before_clear);
+    apb_write(ERRORS, 32'h1F);
+    apb_expect(ERRORS, 32'h0, "ERRORS cleared in mid-tile");
+    @(negedge clk);
+    ts_pause_until = cycle;
+    long_tile_end(0, "long_clear");
+    apb_read(ERRORS, after_tile);
+    $display("check long_clear: ERRORS %h before the clear, %h after the run_last beat", before_clear, after_tile);
+    long_tile_rest("long_clear");
+    finish_counts("long_clear");
+    if (after_tile !== 32'h1) begin
+      fail($sformatf("ERRORS %h after runs past pixel 2047 that follow an ERRORS clear in mid-tile, expected LONG",
+                     after_tile));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1410,6 +1572,16 @@ module saumur_vbr_tb;
     end
   endtask
 
+  task automatic wait_for_words(input int tile, input int words);
+    longint start = cycle;
+    while (!(sh_tile == tile && sh_word >= words)) begin
+      @(negedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("bench: tile %0d not at pixel word %0d", tile, words));
+      end
+    end
+  endtask
+
   task automatic resume_after_reset(input string what);
     logic [31:0] value;
     bit error;
@@ -1430,6 +1602,7 @@ module saumur_vbr_tb;
     bit error;
     bit abandoned;
     int done_before;
+    int restart_tile;
     bring_up("tables_small");
     start_case("resets", 0);
     ca_random        = 1'b1;
@@ -1497,8 +1670,20 @@ module saumur_vbr_tb;
           presetn = 1'b1;
         end
       join
-      // an access in the first pclk cycle after presetn
-      apb_access(1'b0, IRQ_ENABLE, 32'd0, value, error, abandoned);
+      // an access in the first pclk cycle after presetn is served
+      if (offset % 2 == 0) begin
+        apb_access(1'b0, CONFIG, 32'd0, value, error, abandoned);
+        if (error || abandoned || value !== 32'(depth)) begin
+          fail($sformatf("read of CONFIG in the first cycle after presetn: %h, pslverr %b", value, error));
+        end
+      end
+      else begin
+        apb_access(1'b1, DESC_DATA0 + 12'(4 * offset), 32'h5A00_0000 | 32'(offset), value, error, abandoned);
+        if (error || abandoned) begin
+          fail("write of DESC_DATA in the first cycle after presetn completes with pslverr");
+        end
+        apb_expect(DESC_DATA0 + 12'(4 * offset), 32'h5A00_0000 | 32'(offset), "write in the first cycle after presetn");
+      end
       repeat (4) @(posedge pclk);
       apb_read(IRQ_ENABLE, value);
       if (value !== old_value && value !== (32'h15 ^ 32'(offset))) begin
@@ -1554,6 +1739,34 @@ module saumur_vbr_tb;
     wait_tiles(tiles, 40000);
     $display("check resets: %0d tiles finished, %0d pixel words, %0d requests, %0d attribute reads checked",
              tiles, pix_checks, req_checks, attr_checks);
+
+    // rst_n with tile N partly shaded and tile N+1 partly sent
+    wait_idle("before the mid-tile reset");
+    start_case("resets_mid", 1);
+    restart_tile     = 1;
+    sh_ready_percent = 20;
+    wait_for_words(0, 40);
+    feed(1);
+    while (ts_beat < tile_beat_base[restart_tile] + 6) begin
+      @(negedge clk);
+    end
+    if (sh_tile != restart_tile - 1 || ts_tile != restart_tile || sh_word == 0 || sh_last_taken) begin
+      fail($sformatf("bench: reset point missed, shader at tile %0d word %0d, tile store at tile %0d", sh_tile, sh_word, ts_tile));
+    end
+    $display("check resets: rst_n with tile %0d at pixel word %0d and tile %0d at beat %0d of %0d", sh_tile, sh_word,
+             ts_tile, ts_beat - tile_beat_base[ts_tile], tile_beats[ts_tile]);
+    rst_n = 1'b0;
+    #(40.0);
+    rst_n = 1'b1;
+    sh_ready_percent = 100;
+    clk_wait(3);
+    if (ts_tile != restart_tile || ts_beat != tile_beat_base[restart_tile] || sh_tile != restart_tile || sh_word != 0) begin
+      fail("bench: agents not restarted at the first beat of the interrupted tile");
+    end
+    resume_after_reset("mid-tile");
+    feed(2);
+    wait_tiles(ts_stop, 20000);
+    $display("check resets: tiles %0d and %0d after the mid-tile reset match the model", restart_tile, restart_tile + 1);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1644,13 +1857,17 @@ module saumur_vbr_tb;
     apb_expect(BASE0 + 12'h00C, 32'(table_base[3]), "BASE3 after a refused write");
     apb_expect(DRAW_COUNT, table_draw_count, "DRAW_COUNT after a refused write");
 
-    // Disable in mid-tile: the tile completes and the next is held
+    // Disable after 20 beats of a tile: the tile completes and the next is held
+    if (tile_beats[0] <= 20) begin
+      fail($sformatf("bench: apb tile 0 has %0d beats, the disable needs more than 20", tile_beats[0]));
+    end
     @(negedge clk);
-    ts_stop = tiles;
-    while (ts_beat < 5) begin
+    ts_pause_beat   = 20;
+    ts_pause_cycles = 1000000;
+    ts_stop         = tiles;
+    while (ts_beat < 20) begin
       @(negedge clk);
     end
-    ts_hold = 1'b1;
     apb_write(CTRL, 32'h0);
     apb_read(STATUS, value);
     if (value[0] !== 1'b0 || value[1] !== 1'b0) begin
@@ -1659,8 +1876,11 @@ module saumur_vbr_tb;
     apb_write(PRIM_COUNT, 32'h1, 1'b1);
     apb_write(DESC_CTRL, 32'h102, 1'b1);
     apb_expect(PRIM_COUNT, table_prim_count, "PRIM_COUNT after a refused write while building");
+    if (ts_beat != 20) begin
+      fail($sformatf("bench: %0d beats accepted before the disable, expected 20", ts_beat));
+    end
     @(negedge clk);
-    ts_hold = 1'b0;
+    ts_pause_until = cycle;
     while (ts_tile == 0) begin
       @(negedge clk);
     end
@@ -1682,7 +1902,23 @@ module saumur_vbr_tb;
     if (value[4] !== 1'b0) begin
       fail("BIST started while a tile is held");
     end
+
+    // Table writes with BUILD_IDLE 1 and the tile still held by the shader
+    apb_write(DRAW_COUNT, table_draw_count - 1);
+    apb_expect(DRAW_COUNT, table_draw_count - 1, "DRAW_COUNT written once BUILD_IDLE is 1");
     apb_write(DRAW_COUNT, table_draw_count);
+    apb_write(PRIM_COUNT, table_prim_count + 1);
+    apb_expect(PRIM_COUNT, table_prim_count + 1, "PRIM_COUNT written once BUILD_IDLE is 1");
+    apb_write(PRIM_COUNT, table_prim_count);
+    apb_write(BASE0 + 12'h00C, 32'(table_base[3]) + 1);
+    apb_expect(BASE0 + 12'h00C, 32'(table_base[3]) + 1, "BASE3 written once BUILD_IDLE is 1");
+    apb_write(BASE0 + 12'h00C, 32'(table_base[3]));
+    apb_write(DESC_CTRL, 32'h002);
+    for (int word = 0; word < 8; word++) begin
+      apb_expect(DESC_DATA0 + 12'(4 * word), table_desc[2][word], "descriptor 2 read once BUILD_IDLE is 1");
+    end
+    apb_write(DESC_CTRL, 32'h102);
+    $display("check apb: disable after 20 beats, tile 0 shaded, table writes accepted once BUILD_IDLE is 1");
     @(negedge clk);
     sh_hold_release = 1'b0;
     wait_tiles(1, 20000);
@@ -1864,6 +2100,7 @@ module saumur_vbr_tb;
       "resets":   test_resets();
       "apb":      test_apb();
       "bist":     test_bist();
+      "long":     test_long();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     pass();
