@@ -1,0 +1,47 @@
+# ============================================================================
+# Makefile  Build, flow and sign-off targets of saumur_vbr
+# ============================================================================
+
+SIGNOFF_CONFIG := signoff/saumur_vbr.toml
+THREADS        ?= 8
+
+.PHONY: all ci check bench flow place signoff early model clean
+
+all: flow
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench
+
+check:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+
+# ----------------------------------------------------------------------------
+# Protocol models (outside CI)
+# ----------------------------------------------------------------------------
+include model/model.mk
+
+# ----------------------------------------------------------------------------
+# Physical flow
+# ----------------------------------------------------------------------------
+include flow/flow.mk
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out build/signoff/early
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci: check place early
+	python3 scripts/check_floorplan.py $(PLACED_ODB)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+signoff: flow
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+clean:
+	rm -rf build/flow build/signoff

@@ -1,0 +1,17 @@
+# ============================================================================
+# func.sdc  Functional mode constraints
+# ============================================================================
+set mode            func
+set clk_period      909
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Functional mode: scan and BIST are off.
+set_case_analysis 0 [get_ports test_mode]
+# Functional mode: no scan shift.
+set_case_analysis 0 [get_ports test_scan_en]
+# Functional mode: BIST is not started from the pin.
+set_case_analysis 0 [get_ports test_bist_en]
+
+source constraints/common.tcl

@@ -1,0 +1,90 @@
+# ============================================================================
+# config.mk  OpenROAD-flow-scripts settings for saumur_vbr
+# ============================================================================
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export PLATFORM        = asap7
+export DESIGN_NAME     = saumur_vbr
+export DESIGN_NICKNAME = saumur_vbr
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_DIR)/design.json"))["files"]))')
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
+
+# Scratch variant with a stand-in top, for debugging the physical scripts
+ifeq ($(FLOW_VARIANT),stub)
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/,vbr_clock_gate.sv vbr_sync.sv vbr_sram_64x256.sv vbr_sram_256x64.sv) \
+                       $(PROJECT_DIR)/build/flow/stub/saumur_vbr_stub.sv
+endif
+
+export SDC_FILE    = $(PROJECT_DIR)/constraints/flow.sdc
+export SAUMUR_SDC  = $(SDC_FILE)
+export SAUMUR_FLOW = $(FLOW_DIR)
+
+# ----------------------------------------------------------------------------
+# Macros and corners
+# ----------------------------------------------------------------------------
+MACROS            = fakeram7_64x256 fakeram_256x64
+MACRO_LIBS        = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+export ASAP7_USE_VT    = LVT RVT SLVT
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan_pre.tcl
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan_post.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+export MACRO_ROWS_HALO_X   = 2.16
+export MACRO_ROWS_HALO_Y   = 2.16
+export MACRO_PLACE_HALO    = 2.16 2.16
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.60
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_post.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Run
+# ----------------------------------------------------------------------------
+export NUM_CORES           = 8
+export SKIP_REPORT_METRICS = 1

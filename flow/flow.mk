@@ -1,0 +1,47 @@
+# ============================================================================
+# flow.mk  OpenROAD-flow-scripts stages into build/flow
+# ============================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+FLOW_CONFIG  := $(CURDIR)/flow/config.mk
+FLOW_WORK    := $(CURDIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/saumur_vbr/$(FLOW_VARIANT)
+
+# The platform sets DONT_USE_CELLS itself, so the additions go on the
+# command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+        DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_VARIANT=$(FLOW_VARIANT) \
+        WORK_HOME=$(FLOW_WORK) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+PLACED_ODB    := $(FLOW_RESULTS)/3_3_place_gp.odb
+SYNTH_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
+
+.PHONY: synth floorplan place place-gp flow flow-clean floorplan-check floorplan-check-bad
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+# CI stops here, at global placement
+place-gp:
+	$(ORFS) $(PLACED_ODB)
+
+place: place-gp
+
+flow:
+	$(ORFS)
+
+flow-clean:
+	$(ORFS) clean_all
+
+floorplan-check: place-gp
+	python3 scripts/check_floorplan.py $(PLACED_ODB)
+
+# The bad case must fail, so its failure is the target's success.
+floorplan-check-bad:
+	! python3 scripts/check_floorplan.py --case tests/cases/floorplan_bad.json
