@@ -119,11 +119,18 @@ def core_size(cells, macros, tap_area):
         # a north-flush fakeram7_64x256 on the macro grid stays 0.18 um
         # below the core edge when the height is 6 rows above the grid
         rows = round((die_height - 2 * MARGIN) / ROW_HEIGHT)
-        rows = min((rows + shift for shift in range(-4, 4) if (rows + shift) % 8 == 6),
-                   key=lambda r: abs(r - rows))
-        height = rows * ROW_HEIGHT
-        # the width takes up the rounding, within a fraction of a percent of 3:2
-        width = snap(core_area / height, SITE_WIDTH)
+        candidates = [rows + shift for shift in range(-12, 12) if (rows + shift) % 8 == 6]
+
+        # The die keeps 3:2 exactly, and the row count whose core comes
+        # nearest the utilization target is taken.
+        best = None
+        for count in candidates:
+            height = count * ROW_HEIGHT
+            width = snap(ASPECT * (height + 2 * MARGIN) - 2 * MARGIN, SITE_WIDTH)
+            miss = abs(width * height - core_area)
+            if best is None or miss < best[0]:
+                best = (miss, width, height)
+        _, width, height = best
         taps = tap_estimate(width, height, tap_area)
     return width, height, taps
 

@@ -38,3 +38,57 @@ sdc  = ["constraints/bist.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { test_scan_en = 0, test_mode = 0 }
+ports  = ["test_scan_in*", "test_scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after floorplan and chained after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to the next"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.first_stage"]
+modes  = ["func", "bist"]
+reason = "core reset pin, synchronized by two flops in clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_regs.u_preset_sync.first_stage"]
+modes  = ["func", "bist"]
+reason = "APB reset pin, synchronized by two flops in pclk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset_sync.q"]
+modes  = ["func", "bist"]
+reason = "synchronized core reset, told to the APB side so that it refuses accesses"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.request", "u_regs.ack", "u_regs.irq_level"]
+reason = "four-phase request and acknowledge of the APB handshake, and the interrupt level"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_regs.request_address", "u_regs.request_write", "u_regs.request_data"]
+gated_by = ["u_regs.request"]
+reason   = "APB command words, held while the request is up and taken after it is synchronized"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_regs.response_data", "u_regs.response_error"]
+gated_by = ["u_regs.ack"]
+reason   = "APB response words, held while the acknowledge is up and taken after it is synchronized"
