@@ -1,61 +1,102 @@
 # ============================================================================
-# layout_picture.py  Renders a DEF or GDS of the block to PNG
+# layout_picture.py  Placement picture of the block, cells coloured by unit
 # ============================================================================
-# Run as: klayout -zz -r scripts/layout_picture.py -rd layout=FILE -rd out=PNG
-# A DEF is read with the platform's LEFs; a GDS needs none.
-import glob
-import os
+# Run as: openroad -python -exit scripts/layout_picture.py DATABASE PNG
+import struct
 import sys
+import zlib
 
-import klayout.db as db
-import klayout.lay as lay
+import odb
 
-layout_file = globals().get("layout")
-out_file = globals().get("out")
-if not layout_file or not out_file or not os.path.exists(layout_file):
-    sys.exit(f"layout_picture: missing input ({layout_file})")
+WIDTH_PX = 1200
 
-platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+# unit colours, RGB
+COLOURS = {
+    "u_ingest":  (230, 159, 0),
+    "u_base":    (86, 180, 233),
+    "u_ordinal": (0, 158, 115),
+    "u_lane0":   (240, 228, 66),
+    "u_lane1":   (213, 94, 0),
+    "u_expand":  (204, 121, 167),
+    "u_gather":  (0, 114, 178),
+    "u_shade":   (150, 60, 200),
+    "u_regs":    (120, 120, 120),
+    "u_bist":    (60, 60, 60),
+}
+OTHER = (190, 190, 190)
+MACRO = (40, 40, 40)
+BACKGROUND = (255, 255, 255)
+
+
+def unit_of(name):
+    for unit in COLOURS:
+        if name.startswith(unit + "/") or name.startswith(unit + "."):
+            return unit
+    return None
+
 
 # ----------------------------------------------------------------------------
 # Read
 # ----------------------------------------------------------------------------
-options = db.LoadLayoutOptions()
-if layout_file.endswith(".def"):
-    lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
-    lefs += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
-    lefs += [os.path.join(platform, "lef", name) for name in ("fakeram7_64x256.lef", "fakeram_256x64.lef")]
-    lefdef = options.lefdef_config
-    lefdef.lef_files = lefs
-    lefdef.read_lef_with_def = False
-    lefdef.produce_cell_outlines = True
-    lefdef.cell_outline_layer = "OUTLINE (200/0)"
-    options.lefdef_config = lefdef
+if len(sys.argv) != 3:
+    sys.exit("usage: layout_picture.py DATABASE PNG")
 
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.load_layout(layout_file, options, True)
-view.max_hier()
+database = odb.dbDatabase.create()
+odb.read_db(database, sys.argv[1])
+block = database.getChip().getBlock()
+die = block.getDieArea()
+scale = WIDTH_PX / die.dx()
+height_px = int(die.dy() * scale) + 1
+pixels = [[BACKGROUND] * WIDTH_PX for _ in range(height_px)]
+
+
+def fill(box, colour, outline=False):
+    x0 = int((box.xMin() - die.xMin()) * scale)
+    x1 = max(x0 + 1, int((box.xMax() - die.xMin()) * scale))
+    y0 = int((box.yMin() - die.yMin()) * scale)
+    y1 = max(y0 + 1, int((box.yMax() - die.yMin()) * scale))
+    for y in range(max(0, y0), min(height_px, y1)):
+        row = pixels[height_px - 1 - y]
+        for x in range(max(0, x0), min(WIDTH_PX, x1)):
+            edge = x in (x0, x1 - 1) or y in (y0, y1 - 1)
+            row[x] = (255, 255, 255) if outline and edge else colour
+
 
 # ----------------------------------------------------------------------------
-# Layers
+# Draw
 # ----------------------------------------------------------------------------
-lyp = os.path.join(platform, "KLayout", "asap7.lyp")
-if layout_file.endswith(".gds") and os.path.exists(lyp):
-    view.load_layer_props(lyp)
-else:
-    view.add_missing_layers()
+counts = {}
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock():
+        continue
+    if master.getName().startswith(("TAPCELL", "FILLER", "DECAP")):
+        continue
+    unit = unit_of(inst.getName())
+    counts[unit] = counts.get(unit, 0) + 1
+    fill(inst.getBBox(), COLOURS.get(unit, OTHER))
 
-# signal metals drawn thin so that the macros and rows stay visible
-for layer in view.each_layer():
-    name = layer.source.lower()
-    if "m8" in name or "m9" in name or "v8" in name:
-        layer.visible = False
+for inst in block.getInsts():
+    if inst.getMaster().isBlock():
+        fill(inst.getBBox(), MACRO, outline=True)
 
 # ----------------------------------------------------------------------------
 # Write
 # ----------------------------------------------------------------------------
-view.zoom_fit()
-view.save_image(out_file, 1200, 800)
-print(f"layout_picture: wrote {out_file}")
+raw = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in pixels)
+
+
+def chunk(kind, data):
+    body = kind + data
+    return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+
+with open(sys.argv[2], "wb") as png:
+    png.write(b"\x89PNG\r\n\x1a\n")
+    png.write(chunk(b"IHDR", struct.pack(">IIBBBBB", WIDTH_PX, height_px, 8, 2, 0, 0, 0)))
+    png.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+    png.write(chunk(b"IEND", b""))
+
+for unit, count in sorted(counts.items(), key=lambda item: -item[1]):
+    print(f"layout_picture: {unit or 'top'} {count} cells")
+print(f"layout_picture: wrote {sys.argv[2]}")

@@ -1,0 +1,35 @@
+.. ============================================================================
+.. runs.rst  Table of flow and sign-off runs
+.. ============================================================================
+
+==================
+Saumur-VBR runs
+==================
+
+1  Runs
+=======
+
+Each run below is named as in its record. Slack is at SS with ideal clocks
+and placement parasitics unless the stage says otherwise. A dash means that
+the figure does not exist at that stage.
+
+=========  =======  ===========  ========  ==========  ========  ========  =====  ==========  =============================
+Run        Commit   Stage        WNS (ps)  TNS (ps)    Hold      Overflow  DRC    Cells       Note
+=========  =======  ===========  ========  ==========  ========  ========  =====  ==========  =============================
+func4      ed4aada  function     none      none        none      none      none   none        lock, design, bench, coverage,
+                                                                                              mutants pass
+synth48    748625a  synthesis    none      none        none      none      none   84,633      BASE_DEPTH 48
+place48    748625a  global place +20.6     0           +14       none      none   80,544      placed cells without taps
+ci1        2533e13  global place none      none        none      none      none   80,830      floorplan check failed,
+                                                                                              die aspect 1.516
+ci2        96b8a69  global place -48.9     -343.1      +14.3     none      none   80,830      floorplan check and early
+                                                                                              sign-off pass
+=========  =======  ===========  ========  ==========  ========  ========  =====  ==========  =============================
+
+2  Records
+==========
+
+The records of the runs that decided something are in this folder:
+``synthesis_size.rst`` (first synthesis and ``BASE_DEPTH``),
+``function_checks.rst`` (bench, coverage and mutants) and
+``placement.rst`` (floorplan and placed timing).
