@@ -28,6 +28,11 @@ include model/model.mk
 # ----------------------------------------------------------------------------
 include flow/flow.mk
 
+# ----------------------------------------------------------------------------
+# Own checks of what sign-off does not measure
+# ----------------------------------------------------------------------------
+include scripts/own.mk
+
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out build/signoff/early
 
@@ -42,6 +47,7 @@ ci: check place early
 # ----------------------------------------------------------------------------
 signoff: flow
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) own-checks
 
 clean:
 	rm -rf build/flow build/signoff

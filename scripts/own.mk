@@ -1,0 +1,59 @@
+# ============================================================================
+# own.mk  Project checks beyond the sign-off command
+# ============================================================================
+
+OWN_RESULTS ?= $(CURDIR)/build/flow/results/asap7/saumur_vbr/base
+OWN_ODB     ?= $(firstword $(wildcard $(OWN_RESULTS)/6_final.odb) $(OWN_RESULTS)/3_3_place_gp.odb)
+OWN_WORK    := $(CURDIR)/build/own
+
+.PHONY: own-checks own-checks-bad own-scan own-scan-bad own-xprop own-xprop-bad \
+        own-power own-power-bad own-vt own-vt-bad
+
+own-checks: own-scan own-xprop own-power own-vt
+
+# Each bad case must fail, so its failure is the target's success.
+own-checks-bad: own-scan-bad own-xprop-bad own-power-bad own-vt-bad
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+own-scan:
+	python3 scripts/scan_shift_sim.py --odb $(OWN_ODB)
+
+own-scan-bad:
+	mkdir -p $(OWN_WORK)
+	SCAN_DB=$(OWN_ODB) SCAN_BAD_NETLIST=$(OWN_WORK)/scan_bad.v \
+	    openroad -no_init -no_splash -exit tests/cases/scan_bad.tcl
+	! python3 scripts/scan_shift_sim.py $(OWN_WORK)/scan_bad.v --odb $(OWN_ODB)
+
+# ----------------------------------------------------------------------------
+# Unknowns after reset
+# ----------------------------------------------------------------------------
+own-xprop:
+	python3 scripts/xprop_sim.py
+
+own-xprop-bad:
+	rm -rf $(OWN_WORK)/xprop_bad
+	mkdir -p $(OWN_WORK)/xprop_bad
+	cp rtl/*.sv $(OWN_WORK)/xprop_bad/
+	sed -i -f tests/cases/xprop_bad.sed $(OWN_WORK)/xprop_bad/vbr_shade.sv
+	! cmp -s rtl/vbr_shade.sv $(OWN_WORK)/xprop_bad/vbr_shade.sv
+	! python3 scripts/xprop_sim.py --rtl $(OWN_WORK)/xprop_bad
+
+# ----------------------------------------------------------------------------
+# Power ratios
+# ----------------------------------------------------------------------------
+own-power:
+	python3 scripts/power_ratio.py --odb $(OWN_ODB)
+
+own-power-bad:
+	! python3 scripts/power_ratio.py --odb $(OWN_ODB) --spef $(OWN_WORK)/missing.spef
+
+# ----------------------------------------------------------------------------
+# Threshold voltage mix and clock tree
+# ----------------------------------------------------------------------------
+own-vt:
+	python3 scripts/vt_share.py $(OWN_ODB)
+
+own-vt-bad:
+	! python3 scripts/vt_share.py tests/cases/vt_bad.v
