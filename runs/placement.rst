@@ -37,8 +37,19 @@ sign-off passed. ``flow/report_placed.tcl`` gave, before the resizing stage::
 
 The worst path runs from ``u_gather/ret_tag_q`` through the tag release
 into the load enable of the 66 operand registers, with 206 ps on one
-unrepaired buffer. Buffering at the resizing stage is expected to clear
-it; that stage was not timed in this run.
+unrepaired buffer. CI stops before the resizing stage.
+
+Run ``route1`` took the same RTL through the resizing and detailed
+placement stages (its die, 267.62 x 176.58 um, comes from the floorplan
+script before the 3:2 fix). ``flow/report_placed.tcl`` on its detailed
+placement gave::
+
+    worst setup slack (ps): 16.4
+    total negative setup slack (ps): 0.0
+    worst hold slack (ps): 14.5
+
+The three worst endpoints are operand registers of the gather's address
+unit (+16.4 to +17.7 ps), so repair buffering cleared the enable path.
 
 2  Picture
 ==========

@@ -24,6 +24,11 @@ ci1        2533e13  global place none      none        none      none      none 
                                                                                               die aspect 1.516
 ci2        96b8a69  global place -48.9     -343.1      +14.3     none      none   80,830      floorplan check and early
                                                                                               sign-off pass
+route1     ed4aada  detail place +16.4     0           +14.5     none      none   81,966      cells counted at global route;
+                                                                                              die 267.62 x 176.58 um
+route1     ed4aada  clock tree   +9.3      none        -17.5     none      none   none        after repair, both corners;
+                                                                                              RSZ-0064 stopped hold repair
+route1     ed4aada  global route +0.3      none        -7.0      0         none   81,966      hold TNS -15.3 ps
 =========  =======  ===========  ========  ==========  ========  ========  =====  ==========  =============================
 
 2  Records
