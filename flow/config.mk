@@ -72,6 +72,7 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_post.tcl
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN      = 10
@@ -82,6 +83,12 @@ export SETUP_SLACK_MARGIN     = 0
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_post.tcl
 
 # ----------------------------------------------------------------------------
 # Run

@@ -19,7 +19,7 @@ ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PLACED_ODB    := $(FLOW_RESULTS)/3_3_place_gp.odb
 SYNTH_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
 
-.PHONY: synth floorplan place place-gp flow flow-clean floorplan-check floorplan-check-bad
+.PHONY: synth floorplan place place-gp cts global-route route flow flow-clean floorplan-check floorplan-check-bad
 
 synth:
 	$(ORFS) synth
@@ -32,6 +32,15 @@ place-gp:
 	$(ORFS) $(PLACED_ODB)
 
 place: place-gp
+
+cts:
+	$(ORFS) cts
+
+global-route:
+	$(ORFS) grt
+
+route:
+	$(ORFS) route
 
 flow:
 	$(ORFS)

@@ -29,6 +29,8 @@ route1     ed4aada  detail place +16.4     0           +14.5     none      none 
 route1     ed4aada  clock tree   +9.3      none        -17.5     none      none   none        after repair, both corners;
                                                                                               RSZ-0064 stopped hold repair
 route1     ed4aada  global route +0.3      none        -7.0      0         none   81,966      hold TNS -15.3 ps
+route1     ed4aada  detail route -32.1     -32.1       -6.3      0         0      none        one setup and one hold
+                                                                                              endpoint; SPEF per corner
 =========  =======  ===========  ========  ==========  ========  ========  =====  ==========  =============================
 
 2  Records
@@ -37,4 +39,5 @@ route1     ed4aada  global route +0.3      none        -7.0      0         none 
 The records of the runs that decided something are in this folder:
 ``synthesis_size.rst`` (first synthesis and ``BASE_DEPTH``),
 ``function_checks.rst`` (bench, coverage and mutants) and
-``placement.rst`` (floorplan and placed timing).
+``placement.rst`` (floorplan and placed timing) and ``route1.rst``
+(clock tree, routing and GDS).
