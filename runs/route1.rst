@@ -87,6 +87,27 @@ check with the bump sources of ``flow/bumps.py`` was not run.
 - The ``attr_data`` and ``ret_data_q`` port registers need their branches
   balanced at both corners to come within 30 ps of the mean.
 
-Sign-off of this database (``--only placement,grid`` passed; ``timing``,
-``macros`` and ``routing`` were started as run ``layout2``) is reported in
-the README where it finished.
+6  Sign-off run layout2
+======================
+
+``signoff run signoff/saumur_vbr.toml --only timing,macros,routing`` on the
+routed database passed macros, parasitics, corners, routing, exceptions,
+constrained and sdc, and failed three checks::
+
+    fail setup/func/SS: -0.032086 ns (at least 0), u_gather/ret_tag_q[0]
+      to u_gather/u_bank7/u_ram/addr_in[2]; 1 of 25666 endpoints miss
+    fail hold/func/FF: -0.009119 ns (at least 0), ret_data[251] to
+      u_gather/ret_data_q[251]; 2 of 25651 endpoints miss
+    fail slew/func/SS: 2 pins over; worst scan_out_buffer_3/Y 0.3337 ns
+    fail port_buffers: 3 ports meet logic with no buffer or pad between:
+      test_scan_in[0], test_scan_in[6], test_scan_in[7]
+    fail slew/func/TT: 84.039 ps (at most 60), scan_lockup_2_1/CLK;
+      12 of 11936 pins over
+
+The bist mode fails alike, and shift only on the two slews. The port
+registers passed the clocks check's distance from the mean arrival. The
+scan-in ports need a buffer from the stitching script, and the lockup
+latches a clock pin on a repaired leaf. Placement and grid passed in an
+earlier run on the same database; gate simulation, equivalence,
+structure, crossings on this netlist, power, IR drop, DRC and LVS were not
+run.

@@ -31,6 +31,8 @@ route1     ed4aada  clock tree   +9.3      none        -17.5     none      none 
 route1     ed4aada  global route +0.3      none        -7.0      0         none   81,966      hold TNS -15.3 ps
 route1     ed4aada  detail route -32.1     -32.1       -6.3      0         0      none        one setup and one hold
                                                                                               endpoint; SPEF per corner
+layout2    ed4aada  sign-off     -32.1     -32.1       -9.1      none      0      none        timing, macros, routing of
+                                                                                              route1; 3 checks fail
 =========  =======  ===========  ========  ==========  ========  ========  =====  ==========  =============================
 
 2  Records
