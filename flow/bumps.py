@@ -59,6 +59,11 @@ def main():
             sources[name].extend(points)
 
     out = open(sys.argv[2], "w")
+    rule = "# " + "=" * 76
+    print(rule, file=out)
+    print("# saumur_vbr.power.toml  Bump feed points, written by flow/bumps.py", file=out)
+    print(rule, file=out)
+    print("[power]", file=out)
     print(f"# {len(xs)} x {len(ys)} bumps at {PITCH:g} um, {pads['VDD']} VDD and {pads['VSS']} VSS pads of {PAD:g} um", file=out)
     for name in ("VDD", "VSS"):
         rows = ",\n    ".join(f'["{LAYER_UP}", {x:.3f}, {y:.3f}]' for x, y in sources[name])

@@ -75,8 +75,17 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_post.tcl
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
-export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
+# Run route1 lost 32 ps of setup and 16 ps of hold from the repair after
+# the tree to the extracted sign-off figures, so repair keeps that much.
+export HOLD_SLACK_MARGIN      = 25
+export SETUP_SLACK_MARGIN     = 20
+# Cloning a clock gate's driver made a second u_regs clock gate in route1.
+export SKIP_GATE_CLONING      = 1
+# Estimated wires fall short of routed ones: repair_design keeps 15% of
+# the slew and capacitance limits in hand (route1 passed two scan-out nets
+# at 334 ps against 320 ps).
+export SLEW_MARGIN            = 15
+export CAP_MARGIN             = 15
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -95,3 +104,10 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_post.tcl
 # ----------------------------------------------------------------------------
 export NUM_CORES           = 8
 export SKIP_REPORT_METRICS = 1
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN  = 6
+export ECO_SETUP_FLOOR  = 2

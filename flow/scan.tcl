@@ -154,12 +154,30 @@ proc scan::serpentine {insts bands} {
 }
 
 proc scan::add_cell {cell name near} {
+    lassign [scan::location $near] x y
+    return [scan::add_cell_at $cell $name $x $y]
+}
+
+proc scan::add_cell_at {cell name x y} {
     set block [scan::block]
     set inst [odb::dbInst_create $block [scan::master $cell] $name]
-    lassign [scan::location $near] x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     return $inst
+}
+
+# Centre of a port's pin, clamped into the core so that a cell put there
+# legalises next to the pin
+proc scan::port_location {name} {
+    set block [scan::block]
+    set bterm [$block findBTerm $name]
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - 2000)}]
+    return [list $x $y]
 }
 
 proc scan::clock_net {inst} {
@@ -200,9 +218,26 @@ proc scan::drive_output {port last index} {
         $source disconnect
         scan::sweep $old
     }
-    set buffer [scan::add_cell BUFx2_ASAP7_75t_R scan_out_buffer_$index $last]
+    # The port buffer stands at the pin and drives only the pin's load, so
+    # the long hop from the chain's end is an inner net that repair buffers.
+    lassign [scan::port_location $port] x y
+    set buffer [scan::add_cell_at BUFx4f_ASAP7_75t_R scan_out_buffer_$index $x $y]
     [$buffer findITerm A] connect [scan::qn_net $last]
     [$buffer findITerm Y] connect $net
+}
+
+# Buffer a scan input port at its pin, ahead of the chain's first flop
+proc scan::drive_input {port index} {
+    set block [scan::block]
+    set net [scan::port_net $port]
+    # a port buffer from before the chains drives nothing yet: drop it
+    foreach iterm [$net getITerms] { scan::sweep [$iterm getInst] }
+    lassign [scan::port_location $port] x y
+    set buffer [scan::add_cell_at BUFx2_ASAP7_75t_R scan_in_buffer_$index $x $y]
+    set inner [odb::dbNet_create $block scan_in_${index}_buffered]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    return $inner
 }
 
 proc scan::stitch_chains {count} {
@@ -271,12 +306,15 @@ proc scan::stitch_chains {count} {
             set si [$inst findITerm SI]
             $si disconnect
             if {$previous eq ""} {
-                $si connect [scan::port_net test_scan_in\[$k\]]
+                $si connect [scan::drive_input test_scan_in\[$k\] $k]
             } elseif {[scan::clock_net $previous] ne [scan::clock_net $inst]} {
                 # A lockup latch wherever the chain leaves a clock branch. It
-                # stands by the next flop, so that the long hop ends at the
-                # latch, which holds until the falling edge.
-                set latch [scan::add_cell DLLx1_ASAP7_75t_R scan_lockup_${k}_$lockups $inst]
+                # stands by the previous flop, whose clock branch it shares,
+                # so that its clock pin joins a leaf of that branch nearby;
+                # the long hop is then the latch's output, which holds until
+                # the falling edge. (Placed by the next flop, the latches
+                # pulled 84 ps clock slews at TT in run route1.)
+                set latch [scan::add_cell DLLx1_ASAP7_75t_R scan_lockup_${k}_$lockups $previous]
                 set net [odb::dbNet_create [scan::block] scan_lockup_${k}_${lockups}_q]
                 [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
                 [$latch findITerm D]   connect [scan::qn_net $previous]

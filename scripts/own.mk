@@ -2,7 +2,7 @@
 # own.mk  Project checks beyond the sign-off command
 # ============================================================================
 
-OWN_RESULTS ?= $(CURDIR)/build/flow/results/asap7/saumur_vbr/base
+OWN_RESULTS ?= $(CURDIR)/build/flow/results/asap7/saumur_vbr/eco
 OWN_ODB     ?= $(firstword $(wildcard $(OWN_RESULTS)/6_final.odb) $(OWN_RESULTS)/3_3_place_gp.odb)
 OWN_WORK    := $(CURDIR)/build/own
 

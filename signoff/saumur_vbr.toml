@@ -1,17 +1,22 @@
 # ============================================================================
 # saumur_vbr.toml  Sign-off configuration of the saumur_vbr block
 # ============================================================================
-include = "signoff/saumur_vbr.limits.toml"
+include = ["signoff/saumur_vbr.limits.toml", "signoff/saumur_vbr.power.toml"]
 design = "design.json"
 patience = 4
 
 # ----------------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------------
+# The routed ECO is the sign-off layout; -D variant=base judges the run
+# before it.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/asap7/saumur_vbr/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/saumur_vbr/base/6_final.odb"
-gds   = "build/flow/results/asap7/saumur_vbr/base/6_final.gds"
+odb   = "build/flow/results/asap7/saumur_vbr/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/saumur_vbr/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -23,6 +28,15 @@ model = ["tb/models/fakeram7_64x256.sv"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Power window
+# ----------------------------------------------------------------------------
+# Full load of the workload run, between the figures that it prints; the
+# bump feed points are generated into the second included file.
+[power]
+from_ns = "full_load_start_ns"
+to_ns   = "full_load_end_ns"
 
 # ----------------------------------------------------------------------------
 # Timing modes

@@ -1,0 +1,119 @@
+# ============================================================================
+# eco.tcl  Timing and slew ECO on the routed database
+# ============================================================================
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_0_base.odb 5_0_base.sdc
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics of the routed base run
+# ----------------------------------------------------------------------------
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SAUMUR_BASE_RESULTS)/6_final.spef
+}
+
+puts "eco: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# ----------------------------------------------------------------------------
+# Snapshot of placement
+# ----------------------------------------------------------------------------
+set placed [dict create]
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+remove_fillers
+global_route -start_incremental
+
+unset_dont_use [get_lib_cells */HB*]
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+
+# Only new and resized cells may move, so every other route stays.
+proc eco_legalise {block placed} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $placed $name]} continue
+        if {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+eco_legalise $block $placed
+
+# Hold endpoints that repair_timing leaves (RSZ-0064) get delay cells on
+# the input pin of the short path with the most setup slack.
+source $::env(SAUMUR_FLOW)/eco_hold.tcl
+set short [eco_hold::mend 200 $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_FLOOR)]
+eco_legalise $block $placed
+
+puts "eco: after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+
+# ----------------------------------------------------------------------------
+# Nets to route again
+# ----------------------------------------------------------------------------
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+foreach name $eco_hold::touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
+}
+set rewired 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rewired
+    }
+}
+utl::report "eco: [dict size $touched] nets touched, $rewired wires removed"
+
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Detailed routing of the touched nets
+# ----------------------------------------------------------------------------
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+                     -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
+detailed_route {*}$route_args
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+if {![design_is_routed]} {
+    error "eco: the database has unrouted nets"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/5_0_base.sdc $::env(RESULTS_DIR)/5_route.sdc
