@@ -33,6 +33,15 @@ route1     ed4aada  detail route -32.1     -32.1       -6.3      0         0    
                                                                                               endpoint; SPEF per corner
 layout2    ed4aada  sign-off     -32.1     -32.1       -9.1      none      0      none        timing, macros, routing of
                                                                                               route1; 3 checks fail
+route2     d2dcd9b  clock tree   +21.5     0           -29.9     none      none   none        after repair, estimated wires;
+                                                                                              RSZ-0064 at u_shade attr regs
+route2     d2dcd9b  global route +21.4     0           -21.1     0         none   91,265      hold TNS -97.2 ps
+route2     d2dcd9b  detail route +20.4     0           -24.1     0         0      91,265      base run; hold TNS -118.4 ps,
+                                                                                              SPEF per corner
+route2     d2dcd9b  ECO          -0.6      -1.4        +3.3      0         0      91,302      26 delay cells, 60 nets
+                                                                                              rerouted; SPEF per corner
+full1      d2dcd9b  sign-off     -0.78     -1.9        met       none      0      91,302      whole run, all modes;
+                                                                                              rtl, slack, clocks, ir fail
 =========  =======  ===========  ========  ==========  ========  ========  =====  ==========  =============================
 
 2  Records
@@ -41,5 +50,6 @@ layout2    ed4aada  sign-off     -32.1     -32.1       -9.1      none      0    
 The records of the runs that decided something are in this folder:
 ``synthesis_size.rst`` (first synthesis and ``BASE_DEPTH``),
 ``function_checks.rst`` (bench, coverage and mutants) and
-``placement.rst`` (floorplan and placed timing) and ``route1.rst``
-(clock tree, routing and GDS).
+``placement.rst`` (floorplan and placed timing), ``route1.rst``
+(clock tree, routing and GDS) and ``route2.rst`` (the 3:2 run, its ECO
+and the whole sign-off run ``full1``).

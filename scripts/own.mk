@@ -7,9 +7,15 @@ OWN_ODB     ?= $(firstword $(wildcard $(OWN_RESULTS)/6_final.odb) $(OWN_RESULTS)
 OWN_WORK    := $(CURDIR)/build/own
 
 .PHONY: own-checks own-checks-bad own-scan own-scan-bad own-xprop own-xprop-bad \
-        own-power own-power-bad own-vt own-vt-bad
+        own-power own-power-bad own-vt own-vt-bad ir-picture
 
 own-checks: own-scan own-xprop own-power own-vt
+
+# Drop map of a whole sign-off run, committed as doc/images/saumur_vbr_ir.png
+IR_FOLDER ?= build/signoff/saumur_vbr/ir
+
+ir-picture:
+	python3 scripts/ir_picture.py $(IR_FOLDER) doc/images/saumur_vbr_ir.png
 
 # Each bad case must fail, so its failure is the target's success.
 own-checks-bad: own-scan-bad own-xprop-bad own-power-bad own-vt-bad

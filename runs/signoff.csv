@@ -1,0 +1,27 @@
+name,figure,value
+saumur_vbr,bench_bist_cycles,2566
+saumur_vbr,bench_cycles,2605
+saumur_vbr,bench_full_load_end_ns,7949
+saumur_vbr,bench_full_load_start_ns,6646
+saumur_vbr,bench_idle_end_ns,8841
+saumur_vbr,bench_idle_start_ns,6114
+saumur_vbr,bench_partial_end_ns,10278
+saumur_vbr,bench_partial_start_ns,6060
+saumur_vbr,bench_pixels_per_kcycle,9869
+saumur_vbr,bench_returns_per_kcycle,1000
+saumur_vbr,bench_runs_per_kcycle,2467
+saumur_vbr,bench_stall_tile_cycles,458
+saumur_vbr,bench_tile_cycles,287
+saumur_vbr,cell_area_um2,12828.2
+saumur_vbr,core_area_um2,44882.3
+saumur_vbr,die_area_um2,46770.7
+saumur_vbr,excepted_endpoints,3020
+saumur_vbr,exceptions,22
+saumur_vbr,hold_slack_ns,0.003935
+saumur_vbr,max_delays_ns,0.909
+saumur_vbr,period_ns,0.909
+saumur_vbr,power_mw,155.146
+saumur_vbr,setup_slack_ns,-0.000784
+saumur_vbr,synth_cells,80816
+saumur_vbr,timed_endpoints,78226
+saumur_vbr,wire_length_um,612645
