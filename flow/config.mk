@@ -49,6 +49,9 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE          =
+# Register arrays are mapped word by word, so that flip-flops keep the RTL's
+# names (synth_canonicalize.tcl).
+export SYNTH_CANONICALIZE_TCL  = $(FLOW_DIR)/synth_canonicalize.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -110,4 +113,10 @@ export SKIP_REPORT_METRICS = 1
 # ----------------------------------------------------------------------------
 export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN  = 6
-export ECO_SETUP_FLOOR  = 2
+# Run full1 kept 2 ps of setup on the hold cells' paths, and routing took
+# 2.8 ps of it (setup -0.78 ps at u_shade/attr_valid_q); 5 ps is kept now.
+export ECO_SETUP_FLOOR  = 5
+# Clock nets with a load edge slower than this at the slow corner are split
+# (the limit is 60 ps at the typical corner; run full1 read 64.8 ps at the
+# slow corner where the typical one read 61.6).
+export ECO_CLOCK_SLEW   = 55

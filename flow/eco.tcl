@@ -35,6 +35,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Clock nets whose loads see a slower edge than ECO_CLOCK_SLEW (ps, at the
+# slowest loaded corner) are split ahead of the timing repair, which then
+# sees their new arrivals.
+source $::env(SAUMUR_FLOW)/eco_clock.tcl
+eco_clock::split_slow_nets $::env(ECO_CLOCK_SLEW)
+
 unset_dont_use [get_lib_cells */HB*]
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning
@@ -83,7 +89,7 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
     }
 }
-foreach name $eco_hold::touched {
+foreach name [concat $eco_hold::touched $eco_clock::touched] {
     set net [$block findNet $name]
     if {$net ne "NULL"} { dict set touched $name $net }
 }

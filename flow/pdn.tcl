@@ -43,6 +43,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ----------------------------------------------------------------------------
 # Macro grid
 # ----------------------------------------------------------------------------
+# The halo stops 0.16 um short of the rows' halo (MACRO_ROWS_HALO_X/Y,
+# 2.16 um): at 2.16 the rail on the rows' edge lost its vias along each
+# macro, and in run full1 the VSS rail under u_lane1's descriptor SRAM,
+# fed only at its ends 37 um apart, dropped 21.9 mV (3.13%).
 define_pdn_grid -name macros -voltage_domains {CORE} -macro \
-    -orient {R0 R180 MX MY} -halo {2.16 2.16 2.16 2.16} -default
+    -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
 add_pdn_connect -grid macros -layers {M4 M5}

@@ -1,0 +1,14 @@
+# ============================================================================
+# synth_canonicalize.tcl  One register per word of each register array
+# ============================================================================
+# Yosys's memory passes merge the words of an unpacked register array into
+# one wide word, and the flip-flops then take that word's name: element 1 of
+# draw_q came out as draw_q[0][5] and up, the name of a different bit of the
+# RTL. The rtl check of run full1 then paired registers wrongly (468 of
+# 11,939). Mapping the arrays to registers here, one word each, keeps the
+# RTL's names. Every SRAM of the design is a macro instance, so no memory
+# is lost to this.
+yosys proc
+memory_collect
+memory_map
+opt_clean
