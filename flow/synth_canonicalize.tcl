@@ -12,3 +12,10 @@ yosys proc
 memory_collect
 memory_map
 opt_clean
+
+# Yosys recodes state machines one-hot and keeps the old register names,
+# so apb_state[0] and [1] of the netlist were other bits than the RTL's, and
+# the rtl check on a synthesis with the word mapping above still found 98
+# u_regs and u_bist registers different. State registers keep their
+# encoding.
+setattr -set fsm_encoding {"none"} w:*
