@@ -19,3 +19,10 @@ opt_clean
 # u_regs and u_bist registers different. State registers keep their
 # encoding.
 setattr -set fsm_encoding {"none"} w:*
+
+# Table lookups (a constant vector indexed by a register, as in u_bist's
+# element table) become ROMs in Yosys's memory passes, which then move the
+# index register behind the ROM and add three unnamed registers. The rtl
+# check of a synthesis without this line (run rtl2) found 16 u_bist
+# registers different through them. Lookups stay multiplexers.
+bmuxmap
