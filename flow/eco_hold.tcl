@@ -43,9 +43,9 @@ proc eco_hold::hold_slack {pin} {
 }
 
 # Take a delay cell out again, its loads back on its input net
-proc eco_hold::undo {inst_name} {
-    set block [ord::get_db_block]
-    set inst [$block findInst $inst_name]
+proc eco_hold::undo {sta_inst} {
+    set inst [sta::sta_to_db_inst $sta_inst]
+    if {$inst eq "NULL" || $inst eq ""} { error "eco: no database instance for [get_full_name $sta_inst]" }
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
     lappend eco_hold::touched [$input getName]
@@ -90,7 +90,10 @@ proc eco_hold::mend {limit margin setup_floor {tries 4}} {
 
             set name eco_hold${count}x
             incr count
-            lassign [[$block findITerm $pin_name] getAvgXY] found x y
+            # the database's own name lookup misses escaped names: ask STA
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || $iterm eq ""} { error "eco: no database pin for $pin_name" }
+            lassign [$iterm getAvgXY] found x y
             insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list $pin] \
                 -buffer_name $name -net_name ${name}_net \
                 -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
@@ -107,7 +110,7 @@ proc eco_hold::mend {limit margin setup_floor {tries 4}} {
                 if {[eco_hold::hold_slack $endpoint] >= $margin} break
             }
             if {$kept eq ""} {
-                eco_hold::undo [get_full_name $inst]
+                eco_hold::undo $inst
                 utl::report "eco: no delay cell fits before $pin_name"
                 break
             }

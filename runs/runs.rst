@@ -42,6 +42,20 @@ route2     d2dcd9b  ECO          -0.6      -1.4        +3.3      0         0    
                                                                                               rerouted; SPEF per corner
 full1      d2dcd9b  sign-off     -0.78     -1.9        met       none      0      91,302      whole run, all modes;
                                                                                               rtl, slack, clocks, ir fail
+route3     9e25db4  clock tree   +20.7     0           -37.9     none      none   none        after repair, estimated wires;
+                                                                                              RSZ-0064 at the 5% area limit
+route3     9e25db4  global route +20.9     0           -4.2      0         none   91,519      one hold endpoint
+                                                                                              (shade_attr_address[7])
+route3     9e25db4  detail route +1.3      0           -4.35     0         0      91,519      base run; hold TNS -6.89 ps,
+                                                                                              SPEF per corner
+rtlcheck   9e25db4  sign-off     none      none        none      none      none   none        rtl only, floorplan database;
+                                                                                              98 registers differ
+rtl2       8624fba  sign-off     none      none        none      none      none   none        rtl only, floorplan database;
+                                                                                              16 registers differ
+rtl3       9574aa6  sign-off     none      none        none      none      none   none        rtl only, floorplan database;
+                                                                                              every point proved or sampled
+route4     9574aa6  global route +20.6     0           -2.85     0         none   none        stopped at global route for
+                                                                                              the next session
 =========  =======  ===========  ========  ==========  ========  ========  =====  ==========  =============================
 
 2  Records
@@ -51,5 +65,7 @@ The records of the runs that decided something are in this folder:
 ``synthesis_size.rst`` (first synthesis and ``BASE_DEPTH``),
 ``function_checks.rst`` (bench, coverage and mutants) and
 ``placement.rst`` (floorplan and placed timing), ``route1.rst``
-(clock tree, routing and GDS) and ``route2.rst`` (the 3:2 run, its ECO
-and the whole sign-off run ``full1``).
+(clock tree, routing and GDS), ``route2.rst`` (the 3:2 run, its ECO
+and the whole sign-off run ``full1``) and ``route3.rst`` (register names,
+rail vias and clock edges, the runs ``rtlcheck``, ``rtl2`` and ``rtl3``,
+and the whole sign-off run ``full2``).

@@ -26,6 +26,15 @@ rebuilt, levels, faults and record had nothing to judge, and the run wrote
 `runs/signoff.csv`. The misses stand in `signoff/pending` with their
 figures.
 
+Run `route3` (flow of commit 9e25db4) answers full1's misses: it keeps the
+RTL's register names through synthesis, restores the rail vias along the
+macros, splits slow clock nets in the ECO and keeps 5 ps of setup in the
+ECO's delay cells. Its base run and ECO are recorded in
+`runs/route3.rst`; until its whole sign-off run is in, the figures below
+are full1's. The rtl check's three causes are fixed in the flow of commit
+9574aa6 and proved on a floorplan database (run `rtl3`); run `route3`
+carries only the first of them.
+
 ## RTL freeze
 
 The RTL is frozen at commit ed4aada. After freeze an RTL change needs a
