@@ -111,7 +111,44 @@ global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
                      -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
-detailed_route {*}$route_args
+# Run route3's ECO stopped 70 minutes into detailed routing on DRT-1231 (no
+# access point) at an untouched flop beside the new cells. Such a stop now
+# removes the wires of every net on the named instances and routes again,
+# up to three times. The pins are read from this stage's log. Not yet run.
+proc eco_access_failures {} {
+    set log [file join $::env(LOG_DIR) 5_4_eco.log]
+    set pins {}
+    if {![file exists $log]} { return $pins }
+    set handle [open $log r]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+            lappend pins [string map {\\ {}} $pin]
+        }
+    }
+    close $handle
+    return [lsort -unique $pins]
+}
+
+set cleared {}
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$route_args} message]} break
+    if {![string match *DRT-1231* $message] || $attempt > 3} { error $message }
+    set rewired 0
+    foreach pin [eco_access_failures] {
+        if {[lsearch -exact $cleared $pin] >= 0} continue
+        lappend cleared $pin
+        set inst [$block findInst [file dirname $pin]]
+        if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr rewired }
+        }
+    }
+    if {$rewired == 0} { error "eco: DRT-1231 again with no new pin to clear" }
+    utl::report "eco: detailed route attempt $attempt stopped on DRT-1231, $rewired wires removed"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

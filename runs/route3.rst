@@ -180,3 +180,16 @@ whose escaped name the database's own lookup did not find; the pin and
 instance are now taken from the timing graph (``sta::sta_to_db_pin``).
 With estimated wires for the touched nets, setup stood at +4.17 ps and hold
 at +4.12 ps before routing; 987 nets were touched and 708 wires removed.
+
+Detailed routing of the ECO then stopped 70 minutes in, in its third
+iteration (1,959, then 179 violations), on a pin that the ECO had not
+touched::
+
+    [ERROR DRT-1231] Pin u_gather/queue_entry\[6\]\[37\]$_DFFE_PP_/SE does not have access point
+    Error: eco.tcl, 114 DRT-1231
+
+No ECO database came out of run ``route3``, and there was no time left in
+the session for another attempt, so the whole sign-off run ``full2`` judged
+the base run. ``flow/eco.tcl`` now catches DRT-1231, removes the wires of
+every net on the instances that the log names, and routes again, up to
+three times; this has not yet run.

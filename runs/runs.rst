@@ -48,6 +48,8 @@ route3     9e25db4  global route +20.9     0           -4.2      0         none 
                                                                                               (shade_attr_address[7])
 route3     9e25db4  detail route +1.3      0           -4.35     0         0      91,519      base run; hold TNS -6.89 ps,
                                                                                               SPEF per corner
+route3     abec33a  ECO          none      none        none      none      none   none        DRT-1231 70 min into detailed
+                                                                                              route; no database
 rtlcheck   9e25db4  sign-off     none      none        none      none      none   none        rtl only, floorplan database;
                                                                                               98 registers differ
 rtl2       8624fba  sign-off     none      none        none      none      none   none        rtl only, floorplan database;
