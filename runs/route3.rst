@@ -193,3 +193,48 @@ the session for another attempt, so the whole sign-off run ``full2`` judged
 the base run. ``flow/eco.tcl`` now catches DRT-1231, removes the wires of
 every net on the instances that the log names, and routes again, up to
 three times; this has not yet run.
+
+7  Sign-off run full2
+=====================
+
+``signoff run signoff/saumur_vbr.toml -D variant=base -j 12 --record``
+judged the base run's GDS whole, in the ``func``, ``bist`` and ``shift``
+modes, in 41 minutes. 24 checks passed, among them equiv, gatesim (20 of
+20, the BIST run included), structure, crossings, electrical, routing,
+drc, lvs, macros, power (155.6 mW) and mutants (30 of 30, 20 of 20).
+Both rails now keep under the drop limit (VDD 2.26% at
+``u_gather/u_bank7/u_ram``, VSS 2.11% against 3.13% in ``full1``), and
+setup at SS is met (+1.32 ps). The misses::
+
+    fail hold/func/FF: -0.004708 ns (at least 0), attr_valid to u_shade/shade_attr_address[7]$_SDFFE_PP0P_/D; 5 of 25640 endpoints miss, by 0.007248 ns in all
+    fail hold/shift/FF: -0.001653 ns (at least 0), u_ingest/held_data[246]$_DFFE_PP_/QN to u_ingest/u_buf1/u_ram/wd_in[246]; 4 of 25638 endpoints miss, by 0.00254 ns in all
+    fail slew/func/TT: 75.916 ps (at most 60), u_ingest/current_data[236]$_SDFFCE_PN0P_/CLK; 11 of 11931 pins over
+    fail registers: 98 of 11930 registers' next states differ from the RTL: u_regs.apb_prdata[0], ...
+
+The hold and clock-edge misses are what the ECO stage repairs, and the rtl
+miss is what the flow of commit 9574aa6 fixes. The rows for setup, the VSS
+drop and the macro inputs, under which nothing failed any more, are taken
+out of ``signoff/pending``.
+
+8  Own checks
+=============
+
+``make own-checks`` on the base run's database passed::
+
+    SCAN PASS        8 chains of 1490 flops, 11 lockup latches
+    XPROP PASS
+    ratio partial/full = 0.362, limit 0.40: ok
+    ratio idle/full = 0.097, limit 0.15: ok
+    SLVT share   15.01%, limit 28%
+    utilization  58.51% (cells, taps and macros over the core)
+
+Full load draws 48.3 mW of standard-cell power at TT with the extracted
+parasitics (macros left out), partial load 17.5 mW and idle load 4.7 mW.
+
+9  Next
+=======
+
+Run ``route4`` (flow of commit 9574aa6, all three synthesis fixes) stands
+at global routing: setup +20.6 ps, hold -2.85 ps at
+``u_shade/shade_attr_address[7]``, no overflow. Its detailed routing, the
+ECO with the DRT-1231 retry, and a whole sign-off run come next.

@@ -50,6 +50,8 @@ route3     9e25db4  detail route +1.3      0           -4.35     0         0    
                                                                                               SPEF per corner
 route3     abec33a  ECO          none      none        none      none      none   none        DRT-1231 70 min into detailed
                                                                                               route; no database
+full2      08feae0  sign-off     +1.32     0           -4.7      none      0      91,519      whole run on route3's base run;
+                                                                                              rtl, slack, ir fail, clocks open
 rtlcheck   9e25db4  sign-off     none      none        none      none      none   none        rtl only, floorplan database;
                                                                                               98 registers differ
 rtl2       8624fba  sign-off     none      none        none      none      none   none        rtl only, floorplan database;
