@@ -27,11 +27,13 @@ include model/model.mk
 # Physical flow
 # ----------------------------------------------------------------------------
 include flow/flow.mk
+include flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Own checks of what sign-off does not measure
 # ----------------------------------------------------------------------------
 include scripts/own.mk
+include scripts/power.mk
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out build/signoff/early

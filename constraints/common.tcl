@@ -51,7 +51,7 @@ set apb_side [at_mean_arrival pclk]
 # test pins that the mode leaves free
 set test_ports [get_ports {test_scan_in[*] test_scan_out[*] test_bist_done test_bist_fail}]
 if {$mode eq "shift"} {
-    set test_ports [get_ports {test_scan_in[*] test_scan_out[*] test_bist_*}]
+    set test_ports [get_ports {test_bist_*}]
 }
 if {$mode eq "flow"} {
     set test_ports [get_ports test_*]
@@ -87,6 +87,25 @@ if {$mode ne "shift"} {
 }
 
 # ----------------------------------------------------------------------------
+# Scan ports in shift
+# ----------------------------------------------------------------------------
+# The tester drives test_scan_in from 0 to 4000 ps after the clk edge and
+# strobes test_scan_out 4000 ps ahead of the next one.
+if {$mode eq "shift"} {
+    set_input_delay  {*}$outside -max 4000 [get_ports test_scan_in[*]]
+    set_input_delay  {*}$outside -min 0    [get_ports test_scan_in[*]]
+    set_output_delay {*}$outside -max 4000 [get_ports test_scan_out[*]]
+    set_output_delay {*}$outside -min 0    [get_ports test_scan_out[*]]
+}
+
+# The flow times setup at the functional period, where the scan ports keep
+# one period as below, and repairs their hold against the tester's minimum.
+if {$mode eq "flow"} {
+    set_input_delay  {*}$outside -min 0 [get_ports test_scan_in[*]]
+    set_output_delay {*}$outside -min 0 [get_ports test_scan_out[*]]
+}
+
+# ----------------------------------------------------------------------------
 # Test ports
 # ----------------------------------------------------------------------------
 # The scan and BIST pins are static in functional use and have no budget at
@@ -94,8 +113,12 @@ if {$mode ne "shift"} {
 set_max_delay 909 -ignore_clock_latency -from [get_ports -quiet $test_ports -filter "direction == input"]
 set_max_delay 909 -ignore_clock_latency -to   [get_ports -quiet $test_ports -filter "direction == output"]
 # No hold relation at the static test pins, see above.
-set_false_path -hold -from [get_ports -quiet $test_ports -filter "direction == input"]
-set_false_path -hold -to   [get_ports -quiet $test_ports -filter "direction == output"]
+set static_ports $test_ports
+if {$mode eq "flow"} {
+    set static_ports [get_ports {test_mode test_scan_en test_bist_*}]
+}
+set_false_path -hold -from [get_ports -quiet $static_ports -filter "direction == input"]
+set_false_path -hold -to   [get_ports -quiet $static_ports -filter "direction == output"]
 
 if {$mode eq "shift"} {
     set data_inputs  [get_ports {run_* req_* ret_* pix_* attr_* apb_*} -filter "direction == input"]

@@ -16,13 +16,32 @@ It connects to the tile store (``run_``), the attribute cache (``req_``,
 test controller (``test_``). Every port is registered inside the block, and
 the rules below are what the neighbours must keep.
 
+The block measures 264.87 um by 176.58 um. Its signal pins lie on the die
+edge, on M5 at the north and south edges and on M4 at the west edge, as
+listed below.
+
+=====  =====  ===============================================================
+Edge   Layer  Ports
+=====  =====  ===============================================================
+north  M5     ``run_``, ``req_``, ``ret_``
+south  M5     ``pix_``, ``attr_``
+west   M4     ``apb_``, ``test_``, ``clk``, ``pclk``, ``rst_n``, ``presetn``
+=====  =====  ===============================================================
+
 2  Resets
 =========
 
 ``rst_n`` and ``presetn`` are active low, asynchronous at the pins and
 synchronized inside the block by two flip-flops each. Each must be held low
 for at least 40 ns (four ``pclk`` cycles). ``presetn`` resets the APB side
-only.
+only. Paths from both pins are bounded to one ``clk`` period (909 ps) and
+have no hold requirement.
+
+The ``clk`` logic is in reset from the second or third ``clk`` edge after
+``rst_n`` falls to the second or third edge after it rises. The base table
+and the descriptors keep their contents. While the ``clk`` logic is in
+reset, ``run_ready``, ``req_valid`` and ``pix_valid`` are low, returns,
+attribute reads and releases are ignored, and ``attr_data`` is zero.
 
 ``rst_n`` must reach the neighbours' logic for this block too, and each must
 reset its own state of this block's transfers before ``rst_n`` rises:
@@ -33,9 +52,11 @@ reset its own state of this block's transfers before ``rst_n`` rises:
 * the shader discards its partial tile and sends no ``attr_release`` for a
   tile received before the reset.
 
-While the ``clk`` logic is in reset, ``run_ready``, ``req_valid`` and
-``pix_valid`` are low, returns, attribute reads and releases are ignored,
-``attr_data`` is zero, and APB accesses complete with ``apb_pslverr``.
+While ``presetn`` is low, ``apb_pready`` is high and ``apb_pslverr`` low. An
+APB access in progress when ``presetn`` falls is abandoned, and whether its
+register access took effect is undefined. The APB side sees the ``clk``
+reset until 2 to 3 ``pclk`` edges after the ``clk`` logic leaves reset, and
+an access that starts in that time completes with ``apb_pslverr``.
 
 3  Cache and shader rules
 =========================
@@ -51,49 +72,209 @@ The shader reads only ordinals that it has received in the tile's pixel
 stream, expects the record word four cycles after the read, and ends each
 tile with one ``attr_release`` pulse.
 
-4  Test
-=======
-
-``test_mode`` opens every clock gate, and with ``test_scan_en`` high the
-eight chains shift from ``test_scan_in[7:0]`` to ``test_scan_out[7:0]`` on
-``clk`` at 10 ns. The chains invert, because every scan flip-flop has only
-an inverted output, so the test patterns must expect each chain's
-inversion. ``test_bist_en`` must be raised only while ``STATUS.IDLE`` is 1,
-because the block does not refuse it as it refuses an APB start. BIST
-overwrites the descriptors, which software must load again.
-
-5  Port timing
+4  Port timing
 ==============
 
-The external delays below count from the mean clock arrival at the port
-registers, apply to inputs and outputs alike, and hold in the func and bist
-modes. The ``test_`` ports and the clock and reset pins have no budget of
-their own. Every port is driven through a BUFx2 and loaded with 5 fF, and clock
-uncertainty is 27 ps for setup and 8 ps for hold.
+4.1  Clocks
+-----------
 
-=========  =====  ==========  ==========
-Ports      Clock  Edge        Delay
-=========  =====  ==========  ==========
-``run_``   clk    north       410 ps
-``req_``   clk    north       365 ps
-``ret_``   clk    north       410 ps
-``pix_``   clk    south       455 ps
-``attr_``  clk    south       590 ps
-``apb_``   pclk   west        5 ns
-``test_``  clk    west        none
-clocks     none   west        none
-=========  =====  ==========  ==========
+The clocks of each mode are listed below. Clock uncertainty is 27 ps for
+setup and 8 ps for hold in every mode, and the block's checks carry a
+derate of 5% on cells and wires and of 10% on the SRAM macros.
 
-6  Supplies
-===========
+=========  ========  ============  ============
+Clock      Port      func, bist    shift
+=========  ========  ============  ============
+``clk``    ``clk``   909 ps        10 ns
+``pclk``   ``pclk``  10 ns         10 ns
+=========  ========  ============  ============
+
+4.2  Interface budgets
+----------------------
+
+The budgets below hold in the func and bist modes. Each counts from the
+clock edge at the port register nearest the mean clock arrival of the block
+(the SDC's ``-reference_pin``), applies to inputs and outputs alike, and has
+a minimum of 0 ps. An input must therefore be valid at the pin no later
+than the budget after the edge and be held until the edge. An output is
+valid at the pin no later than the period less the budget after the edge,
+and it does not change before the edge. The SDC drives every input through
+a BUFx2 and loads every output with 5 fF.
+
+=========  =====  ============  ===============
+Ports      Clock  Input by      Output valid by
+=========  =====  ============  ===============
+``run_``   clk    410 ps        499 ps
+``req_``   clk    365 ps        544 ps
+``ret_``   clk    410 ps        499 ps
+``pix_``   clk    455 ps        454 ps
+``attr_``  clk    590 ps        319 ps
+``apb_``   pclk   5 ns          5 ns
+=========  =====  ============  ===============
+
+The ``test_`` pins have no budget in these modes. They are static, held to
+one ``clk`` period from or to the pin, and have no hold requirement.
+
+4.3  Timing model figures
+-------------------------
+
+The Liberty models of section 7 describe the block from its pins, with the
+clock insertion delay included. The figures below were read from the
+models that ``make handoff`` wrote of the routed database of run route3
+(func mode, the 5.76 fF column for clock-to-output). The models carry no
+derate, so the chip's own derates apply to them. A negative setup time
+means that data may arrive after the clock edge at the pin.
+
+==========================  ==================  ==================
+Figure                      Slow (0.63 V)       Fast (0.77 V)
+==========================  ==================  ==================
+``clk`` insertion delay     299 to 472 ps       191 to 337 ps
+``pclk`` insertion delay    58 to 74 ps         39 to 47 ps
+``run_`` setup, hold        32 ps, 202 ps       -26 ps, 163 ps
+``ret_`` setup, hold        33 ps, 250 ps       -18 ps, 176 ps
+``req_`` setup, hold        51 ps, 180 ps       -41 ps, 163 ps
+``attr_`` setup, hold       -152 ps, 267 ps     -133 ps, 192 ps
+``pix_`` setup, hold        -36 ps, 227 ps      -76 ps, 171 ps
+``apb_`` setup, hold        201 ps, -45 ps      87 ps, -11 ps
+``run_`` clock to output    497 to 502 ps       322 to 323 ps
+``req_`` clock to output    490 to 544 ps       317 to 342 ps
+``pix_`` clock to output    493 to 594 ps       317 to 367 ps
+``attr_`` clock to output   464 to 548 ps       292 to 340 ps
+``apb_`` clock to output    178 to 212 ps       101 to 118 ps
+==========================  ==================  ==================
+
+5  Test
+=======
+
+5.1  Scan
+---------
+
+``test_mode`` opens every clock gate, and with ``test_scan_en`` high the
+eight chains shift from ``test_scan_in[7:0]`` to ``test_scan_out[7:0]`` at
+10 ns. Both pins are held high for the whole shift. Every flip-flop is on a
+chain, the ``pclk`` registers included, and the chains invert because every
+scan flip-flop has only an inverted output. The test patterns must expect
+each chain's inversion. In run route3 each chain held 1490 flip-flops, with
+11 lockup latches where a chain passes from one clock branch to the next.
+
+``pclk`` must be driven in shift mode by the same tester clock as ``clk``,
+with the same edges, because the shift constraints time no hold between
+the two clocks.
+
+The scan ports are timed against ``clk`` as below, from the same reference
+register as the interface budgets. The tester drives ``test_scan_in`` from
+0 to 4 ns after the ``clk`` edge and strobes ``test_scan_out`` 4 ns ahead of
+the next edge, so the output is valid 6 ns after the edge and held until
+the next one.
+
+===================  =========  ========  ========
+Port                 Direction  Minimum   Maximum
+===================  =========  ========  ========
+``test_scan_in``     input      0 ns      4 ns
+``test_scan_out``    output     0 ns      4 ns
+===================  =========  ========  ========
+
+The functional ports are not timed in shift mode, apart from a bound of one
+functional ``clk`` period (909 ps) from or to each pin.
+
+5.2  Memory BIST
+----------------
+
+BIST runs on ``clk`` at 909 ps and starts on a rising edge of
+``test_bist_en``, which is then held high for the whole run. It may also be
+started over APB by a write of 1 to ``CTRL.BIST_START``. ``test_bist_en``
+must be raised only while ``STATUS.IDLE`` is 1, because the block does not
+refuse it as it refuses an APB start. A run takes 2560 ``clk`` cycles of
+march plus at most 8, that is up to 2.33 us at 909 ps.
+
+At the end ``test_bist_done`` rises, and ``test_bist_fail`` is high if any
+read mismatched. Both stay until the next start or reset, and
+``BIST_MAP`` over APB gives one fail bit per macro. The two outputs are
+static pins with no hold relation, so the test controller should take
+``test_bist_fail`` once ``test_bist_done`` has been seen high in a later
+cycle. BIST overwrites the descriptors, maps and banks and resets the
+functional state as ``rst_n`` does, so software must load the descriptors
+again.
+
+6  Supplies and bumps
+=====================
 
 The block has one supply pair, VDD and VSS, at the kit's nominal core
-voltage. Signals route on M1 to M7. Power comes in on M8 and M9 meshes that
-the chip's bumps feed directly, VDD and VSS alternating on a 50 um lattice
-with a 16 um pad each. The static drop is at most 3% of the supply on each
-rail at 1.25 times full load.
+voltage (0.7 V). Signals route on M2 to M7. The supply pins are the M9
+straps, 1.6 um wide, each rail's straps on a 6 um pitch and the two rails
+alternating 3 um apart. M8 straps cross them.
 
-7  What the block does not check
+The chip's bumps feed the M9 straps directly. The bump plan is a lattice
+of 5 by 4 pads of 16 um at a pitch of 50 um, centred on the block, with VDD
+and VSS alternating. The pad centres are listed below in block
+coordinates, top row first.
+
+=========  ======  ======  =======  =======  =======
+y (um)     x 32.4  x 82.4  x 132.4  x 182.4  x 232.4
+=========  ======  ======  =======  =======  =======
+163.29     VSS     VDD     VSS      VDD      VSS
+113.29     VDD     VSS     VDD      VSS      VDD
+63.29      VSS     VDD     VSS      VDD      VSS
+13.29      VDD     VSS     VDD      VSS      VDD
+=========  ======  ======  =======  =======  =======
+
+The feed points of the drop analysis are the M9 and M8 strap crossings
+under each pad (``make power-sources``). The static drop is at most 3% of
+the supply on each rail at 1.25 times full load.
+
+7  Views
+========
+
+``make handoff`` writes the views below into ``build/handoff`` from the
+final routed database (``HANDOFF_RESULTS``, by default the ECO run's
+results). It takes about 12 minutes.
+
+===========================  ===========  ===========  ==========================================
+File                         Corner       Mode         Made by
+===========================  ===========  ===========  ==========================================
+``saumur_vbr.gds``           all          all          copy of ``6_final.gds``
+``saumur_vbr.lef``           all          all          ``write_abstract_lef -bloat_occupied_layers``
+``saumur_vbr_slow.lib``      slow         func         ``write_timing_model``
+``saumur_vbr_fast.lib``      fast         func         ``write_timing_model``
+``saumur_vbr.pg.v``          all          all          ``write_verilog -include_pwr_gnd``
+``saumur_vbr.v``             all          all          ``write_verilog -remove_cells``
+``saumur_vbr.spef``          slow, fast   all          copy of ``6_final.spef``
+``saumur_vbr_func.sdc``      all          func         ``read_sdc constraints/func.sdc``, ``write_sdc``
+``saumur_vbr_bist.sdc``      all          bist         ``read_sdc constraints/bist.sdc``, ``write_sdc``
+``saumur_vbr_shift.sdc``     all          shift        ``read_sdc constraints/shift.sdc``, ``write_sdc``
+===========================  ===========  ===========  ==========================================
+
+Each timing model is written in an OpenROAD session of its own with only
+its corner's Liberty loaded, so that no clock latency of the other corner
+enters it. The models are written from the func
+SDC less the driving cells of ``clk`` and ``pclk`` (kept beside each model
+as ``.model.sdc``), because ``write_timing_model`` would count those
+drivers in the clock insertion delay. The slow corner is the kit's SS
+Liberty and the fast corner its FF Liberty, in the LVT, RVT and SLVT
+flavours, with the typical-corner SRAM views.
+
+The platform's extraction rules hold a single process corner, so there is
+one SPEF for both corners. It is the flow's own extraction of the final
+database. Sign-off's parasitics folder holds a file for each corner too,
+but these are copies of one extraction. In run full2 the SS and FF files
+are identical, and the wire capacitance read 107.05 pF at SS, TT and FF.
+
+The LVS netlist keeps every instance, fill, decap and tap cells included,
+since each is joined to VDD and VSS in the layout. The simulation netlist
+leaves out the cells without a signal pin. The SDC files are in ps and fF,
+and their port budgets refer to registers of this layout, so they serve
+timing of the block itself. At the chip level the Liberty models stand in
+for them.
+
+``make handoff-views`` copies the LEF and both models into ``views``, where
+they are committed and held to the layout by sign-off. The run checks the
+views against each other with ``flow/handoff_check.py``: the GDS against the
+LEF outline, the LEF pins against the netlists' ports and the models' pins,
+pin layers and edges, supply pins on M9, clocks, setup and clock-to-output
+arcs on every interface port, the fast model faster than the slow one, and
+the clocks and case analysis of each mode's SDC.
+
+8  What the block does not check
 ================================
 
 The block relies on its neighbours for the cases below and flags none of

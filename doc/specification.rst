@@ -412,3 +412,464 @@ load the descriptors again. ``test_bist_en`` must be raised only while
 ``test_mode`` opens every clock gate. With ``test_scan_en`` also high, the
 eight scan chains shift from ``test_scan_in`` to ``test_scan_out`` on
 ``clk``. Every flip-flop is on a chain, and the chains invert.
+
+11  Physical design
+===================
+
+The block is laid out flat in ASAP7 on a 264.87 x 176.58 um die. The 14
+macros of section 5 stand on the edges where their data enters and leaves,
+a grid from the M1 rails to an M9 mesh takes power from bumps above the
+block, one clock tree serves each clock, and eight scan chains run through
+every flip-flop. Signals route on M2 to M7. A figure measured on a layout
+names the run that made it (``runs/``).
+
+11.1  Floorplan
+---------------
+
+The die is sized from the synthesized netlist at a utilization of 54% and
+an aspect of 3:2, and has been fixed since the RTL freeze.
+``flow/floorplan.py`` measures the areas below after the flow has removed
+logic without loads. The figures are those of the plan of run ``route4``.
+
+===============  ==========  ===========================================================
+Item             Area (um2)  Measured as
+===============  ==========  ===========================================================
+standard cells   11,073.3    flip-flops as their scan twins (11,915), synthesis buffers
+                             at 60%, one BUFx2 for each port but the two clocks
+taps, endcaps    171.9       two endcaps per row and one tap per 36 um of row
+macros           13,246.8    4 x 33.25 x 46.80 plus 10 x 16.72 x 42.00
+sum              24,492.0
+===============  ==========  ===========================================================
+
+At 54% the sum needs 24,492.0 / 0.54 = 45,355.6 um2 of core. The core sits
+2.16 um inside the die on every side and the die is exactly 3:2, so the die
+height ``h`` solves (1.5 h - 4.32) (h - 4.32) = 45,355.6, which gives
+177.49 um. The core height is then rounded to a whole number of 0.27 um
+rows of the form 8k + 6. With that count a run buffer on the 2.16 um macro
+grid ends 0.18 um under the north core edge. Of the nearby counts, 638 rows
+(44,882 um2) come nearest the target, ahead of 646 (46,010 um2) and 630
+(43,768 um2).
+
+=============  ===============================  ============
+Figure         Derivation                       Value
+=============  ===============================  ============
+core height    638 x 0.27 um                    172.26 um
+die height     172.26 + 2 x 2.16 um             176.58 um
+die width      1.5 x 176.58 um                  264.87 um
+core width     264.87 - 2 x 2.16 um             260.55 um
+core area      260.55 x 172.26 um               44,882.3 um2
+utilization    24,492.0 / 44,882.3              54.57%
+=============  ===============================  ============
+
+Run ``route3`` measured 54.58% at placement and 58.51% (cells, taps and
+macros over the core) after routing.
+
+The macros keep the data paths short. The tile store port is on the north
+edge over the run buffers, the cache port on the north edge over the banks,
+and the shader ports on the south edge under the pixel maps and the banks.
+Each macro size is rounded up to the placement grid for the arrangement
+(33.264 x 46.98 um and 16.74 x 42.12 um), and every lower-left corner is
+snapped down to the 0.054 um site in x and the 2.16 um macro grid in y. The
+pins of a fakeram face west in R0 and east in MY, so that the two macros of
+a pair face each other across an 18.36 um channel in which their logic is
+placed.
+
+* Gather. The eight banks form two rows of two pairs, flush with the east
+  edge. A pair is 2 x 16.74 + 18.36 = 51.84 um wide, so the region starts
+  103.68 um west of the east core edge, at 159.03 um in the die. Pair ``i``
+  holds bank ``i`` of half A (MY) and bank ``i + 4`` of half B (R0), which
+  store the same data bits, so that the half select stays beside both.
+  Pairs 0 and 2 form the west column (bits 63:0 and 191:128) and pairs 1
+  and 3 the east column (bits 127:64 and 255:192). The 172.26 - 2 x 42.12 =
+  88.02 um left over is split in three bands of 29.34 um, above, between
+  and below the two rows.
+* Run buffers. The run path takes the 260.55 - 103.68 - 18.36 = 138.51 um
+  west of the gather region. ``u_buf0`` (MY) and ``u_buf1`` (R0) are flush
+  with the north edge and centred over it, (138.51 - 84.89) / 2 = 26.81 um
+  from its west end, under the ``run_`` pins.
+* Pixel maps. ``u_map0`` (MY) and ``u_map1`` (R0) are flush with the south
+  edge and centred, (138.51 - 51.84) / 2 = 43.34 um from the west end, over
+  the ``pix_`` pins.
+* Descriptor copies. Lane 0's copy (MY) is flush with the west edge and
+  lane 1's (R0) with the east end of the run region, both facing inward
+  across the lanes. They stand midway between a half channel above the maps
+  and one below the buffers, at (51.30 + 116.10 - 46.98) / 2 = 60.21 um in
+  the core, 58.32 um on the grid.
+
+A macro is either flush with a core edge or at least 10 um from it, so that
+no sliver of rows is left along an edge. The 14 macros are listed below as
+the flow places them (``floorplan_plan.tcl`` of run ``route4``, the same in
+run ``route3``). Positions are lower-left corners in die coordinates.
+
+==========================  ===============  =============  ========  ========  ======
+Instance                    Macro            Size (um)      x (um)    y (um)    Orient
+==========================  ===============  =============  ========  ========  ======
+``u_ingest/u_buf0/u_ram``   fakeram7_64x256  33.25 x 46.80   28.944   127.440   MY
+``u_ingest/u_buf1/u_ram``   fakeram7_64x256  33.25 x 46.80   80.568   127.440   R0
+``u_lane0/u_desc/u_ram``    fakeram7_64x256  33.25 x 46.80    2.160    60.480   MY
+``u_lane1/u_desc/u_ram``    fakeram7_64x256  33.25 x 46.80  107.406    60.480   R0
+``u_expand/u_map0/u_ram``   fakeram_256x64   16.72 x 42.00   45.468     2.160   MY
+``u_expand/u_map1/u_ram``   fakeram_256x64   16.72 x 42.00   80.568     2.160   R0
+``u_gather/u_bank0/u_ram``  fakeram_256x64   16.72 x 42.00  159.030   101.520   MY
+``u_gather/u_bank4/u_ram``  fakeram_256x64   16.72 x 42.00  194.130   101.520   R0
+``u_gather/u_bank1/u_ram``  fakeram_256x64   16.72 x 42.00  210.870   101.520   MY
+``u_gather/u_bank5/u_ram``  fakeram_256x64   16.72 x 42.00  245.970   101.520   R0
+``u_gather/u_bank2/u_ram``  fakeram_256x64   16.72 x 42.00  159.030    30.240   MY
+``u_gather/u_bank6/u_ram``  fakeram_256x64   16.72 x 42.00  194.130    30.240   R0
+``u_gather/u_bank3/u_ram``  fakeram_256x64   16.72 x 42.00  210.870    30.240   MY
+``u_gather/u_bank7/u_ram``  fakeram_256x64   16.72 x 42.00  245.970    30.240   R0
+==========================  ===============  =============  ========  ========  ======
+
+The keep-outs around the macros are listed below.
+
+=================  ========  ========================================================
+Keep-out           Width     Purpose
+=================  ========  ========================================================
+row halo           2.16 um   no standard-cell row next to a macro
+grid halo          2.0 um    the macro grid stops short of the row halo, so that the
+                             rails along its edge keep their vias (section 11.3)
+pin-side room      3.0 um    soft blockage beyond the row halo along each macro's
+                             pin edge, kept free in global placement for the hold
+                             buffers of the SRAM inputs
+pair channel       18.36 um  between the two macros of a pair and between the run
+                             and gather regions
+edge gap           10 um     least distance of a macro that is not flush with an edge
+=================  ========  ========================================================
+
+The ports are placed by interface as listed below, each group in name and
+bit order from west to east on the north and south edges and from south to
+north on the west edge. North and south pins are on M5 and west pins on M4,
+each 0.024 x 0.240 um on a routing track of 0.048 um pitch. The data bits
+of ``ret_data`` and ``attr_data`` stand over the bank column that stores
+them.
+
+=====  ==================================  ====  ===================  ===========================
+Edge   Ports                               Pins  Span (um)            Beside
+=====  ==================================  ====  ===================  ===========================
+north  ``run_``                            259   29.148 to 113.724    run buffers
+north  ``req_``, ``ret_valid``,            50    140.844 to 158.844   channel west of the banks
+       ``ret_tag``
+north  ``ret_data`` 63:0, 191:128          128   159.228 to 210.684   west bank column
+north  ``ret_data`` 127:64, 255:192        128   211.068 to 262.524   east bank column
+south  ``pix_``                            67    45.900 to 96.972     pixel maps
+south  ``attr_valid``, ``attr_addr``,      10    141.612 to 158.124   channel west of the banks
+       ``attr_release``
+south  ``attr_data`` 63:0, 191:128         128   159.228 to 210.684   west bank column
+south  ``attr_data`` 127:64, 255:192       128   211.068 to 262.524   east bank column
+west   ``clk``, ``rst_n``, ``test_``       23    114.780 to 171.132   above lane 0's copy
+west   ``pclk``, ``presetn``, ``apb_``     84    4.476 to 57.900      below lane 0's copy
+=====  ==================================  ====  ===================  ===========================
+
+11.2  Clock structure
+---------------------
+
+Every ``clk`` unit has one clock gate (``u_gate``, an ICGx1) at the root of
+its subtree, which makes ten gates: ``u_ingest``, ``u_base``,
+``u_ordinal``, ``u_lane0``, ``u_lane1``, ``u_expand``, ``u_gather``,
+``u_shade``, ``u_regs`` and ``u_bist``. Its enable is the unit's wake term
+ORed with ``bist_active`` and ``rst``, and ``test_mode`` opens it. The flow
+does not clone gates, so each unit keeps one. The ungated root clocks the
+port valid and ready registers, the port data registers, the registers that
+form the wake terms and the ``clk`` reset synchronizer. ``pclk`` clocks the
+APB side of ``u_regs`` through a tree of its own with no gate. The SRAMs
+are clocked from their unit's gated branch.
+
+The tree is built with clock wires estimated on M5, the layer that carries
+most of it. A leaf takes at most 12 sinks within 20 um and is driven by
+BUFx8 to BUFx16f (``flow/config.mk``). The tree of run ``route3``, built
+before that limit, used BUFx24 throughout. The registers of a gated branch
+carry their gate's insertion (58.5 ps at SS for the gate of ``u_gather`` in
+run ``full2``), and the root branch carries delay buffers that bring its
+registers to the same arrival. The registers by clock branch are listed
+below with their latency at SS after the tree of run ``route3`` (wires
+estimated from placement).
+
+=============  =========  =========  ========  ========
+Branch         Registers  Mean (ps)  Min (ps)  Max (ps)
+=============  =========  =========  ========  ========
+``clk`` root   1,191      425.4      396.2     456.5
+``u_ingest``   775        401.6      388.2     429.7
+``u_base``     757        438.9      432.2     445.9
+``u_ordinal``  3,149      389.6      373.9     411.2
+``u_lane0``    1,270      445.0      411.0     508.8
+``u_lane1``    1,014      420.3      409.3     439.7
+``u_expand``   456        450.3      442.4     469.0
+``u_gather``   2,596      428.6      414.8     444.9
+``u_shade``    214        435.8      427.0     442.8
+``u_regs``     376        435.8      431.1     444.8
+``u_bist``     39         446.3      445.5     447.0
+``pclk``       94         120.3      118.7     122.1
+=============  =========  =========  ========  ========
+
+The 11,931 registers are the 11,920 scan flip-flops and the 11 lockup
+latches of section 11.4.
+
+The 14 SRAM clock pins are taken off their nets before the tree is built
+(``flow/cts_pre.tcl``), because the builder would give the SRAMs a tree of
+their own clocked well ahead of the registers. After the tree each SRAM is
+hung on the register tree of its unit's gated branch
+(``flow/cts_post.tcl``). It gets a buffer of the same cell as the leaf
+buffer nearest its clock pin, fed from the net above that leaf and placed
+2.5 um outside the macro beside the pin, so it is clocked at the leaf's
+level and alone. An SRAM clock pin of about 25 fF hung on a register leaf
+tens of micrometres away slowed that leaf past the slew limit. In run
+``route3`` the pins still hung on leaf nets, 2.7 to 53.4 um from their
+buffers.
+
+The tree's targets are listed below. The limits are those of sign-off. The
+clock nets are split in the ECO stage wherever a clock pin is slower than
+55 ps at SS. Run ``full1`` read 64.8 ps at SS where TT read 61.6 ps, so 55
+ps at SS is about 55 x 61.6 / 64.8 = 52 ps at TT, 8 ps under the limit.
+Insertion has no limit of its own, because every port budget counts from
+the mean clock arrival.
+
+==========================  ==============  ===========  ===================================
+Figure                      Limit           Flow aims    Measured in run ``full2``
+==========================  ==============  ===========  ===================================
+clock-pin slew              60 ps at TT     55 ps at SS  75.9 ps at TT, 11 of 11,931 pins
+                                                         over
+port registers from mean    45 ps (5% of    the limit    22.3 ps at SS, 26.6 ps at TT,
+                            909 ps), every               29.0 ps at FF, none of 1,006 over
+                            corner
+mean arrival of ``clk``     none            none         370.4 ps at SS, 284.7 ps at TT,
+                                                         236.9 ps at FF
+skew over all registers     none            none         117.8 ps
+==========================  ==============  ===========  ===================================
+
+The attribute port leaves the block the smallest share of the cycle of any
+interface. The shader takes 590 ps of each 909 ps cycle, counted from the
+mean clock arrival, which leaves 319 ps inside the block for a path from
+the pins into the ``u_shade`` port registers or out of them. The budget at
+SS is shown below for both directions.
+
+========================================  ========  =========
+Term (ps)                                 Input     Output
+========================================  ========  =========
+clock period                              909       909
+shader share (``attr_`` port budget)      -590      -590
+setup uncertainty                         -27       -27
+register setup, about                     -25
+register clock to output, about                     -98
+left for port buffer, wires and logic     267       194
+worst slack in run ``full2``              +39.0     +93.2
+========================================  ========  =========
+
+The register figures are read from the SS report of run ``full2`` (setup of
+20 to 30 ps, 97.6 ps from clock to output at ``u_shade/attr_data[119]``).
+The worst input path runs from ``attr_addr[0]`` to
+``u_shade/shade_attr_address[0]`` and the worst output path from
+``u_shade/attr_data[249]``. The port registers are on the ungated root,
+while the mean arrival includes the unit gates' insertion. Whatever part of
+that insertion the root branch does not carry makes a port register early
+against the mean, which comes off the input column and adds to the output
+column. The port-register limit of 45 ps bounds this term. The hold side
+has no budget of its own (minimum delay 0), so the path from the pin must
+outlast the register's lateness after the mean at FF, its hold time and 8
+ps of uncertainty. Run ``full2`` misses that by 4.7 ps at
+``u_shade/shade_attr_address[7]``.
+
+11.3  Power grid
+----------------
+
+The block has one supply pair, VDD and VSS, at 0.7 V. The grid rises from
+the M1 and M2 rails of the rows to an M8 and M9 mesh, whose M9 straps are
+the block's supply pins. Its layers are listed below (``flow/pdn.tcl``).
+Dimensions are in um, and the pitch is that of one net, so VDD and VSS
+alternate within it.
+
+=====  ===========  =====  ======  =====  ======  =======================================
+Layer  Direction    Width  Gap     Pitch  Offset  Role
+=====  ===========  =====  ======  =====  ======  =======================================
+M1     along rows   0.018  none    0.54   0       cell rails, every row edge
+M2     along rows   0.018  none    0.54   0       doubles the M1 rails
+M5     vertical     0.120  0.072   5.40   0.300   crosses the rails and the macros' M4
+                                                  stripes, every 20 rows
+M6     horizontal   0.288  0.096   5.40   0.513   carries M5 up
+M7     vertical     0.544  0.544   10.80  1.000   carries M6 up, every second M5 pitch
+M8     horizontal   1.600  1.400   6.00   1.000   mesh
+M9     vertical     1.600  1.400   6.00   1.000   mesh and supply pins
+=====  ===========  =====  ======  =====  ======  =======================================
+
+The via arrays are listed below. M3 and M4 carry no core straps, so the
+rails reach M5 through stacks of V2 to V4.
+
+=============  =========  ==============================================================
+Connection     Cut pitch  Reason
+=============  =========  ==============================================================
+M1 to M2       default
+M2 to M5       default    stacks where a rail crosses an M5 strap of its net
+M5 to M6       default
+M6 to M7       0.078 um   pdngen would pack the V6 cuts 34 nm apart, under the 45 nm
+                          of the rules
+M7 to M8       default
+M8 to M9       0.114 um   V8 arrays at the default pitch break the GDS wire rules
+M4 to M5       default    over each macro, to the macro's own M4 stripes
+=============  =========  ==============================================================
+
+The macro grid stops 2.0 um from each macro, inside the rows' halo of 2.16
+um. At 2.16 um the rail on the rows' edge lost its vias along each macro,
+and in run ``full1`` such a VSS rail under ``u_lane1``'s descriptor copy,
+fed only at its ends 37 um apart, dropped 21.9 mV (3.13%).
+
+The bumps form a 50 um lattice of 16 um pads over the die, centred on it,
+with VDD and VSS alternating (``flow/bumps.py``). A dimension of the die
+takes floor((length - 16) / 50) + 1 bumps.
+
+=========  =============================  =====  ======================================
+Direction  Derivation                     Bumps  Centres (um)
+=========  =============================  =====  ======================================
+x          floor((264.87 - 16) / 50) + 1  5      32.44, 82.44, 132.44, 182.44, 232.44
+y          floor((176.58 - 16) / 50) + 1  4      13.29, 63.29, 113.29, 163.29
+=========  =============================  =====  ======================================
+
+Bump ``(i, j)`` is VDD when ``i + j`` is even, which gives 10 VDD and 10
+VSS pads. Each pad feeds its net at the crossings of the net's M9 and M8
+straps under it. With one strap of a net every 6 um, a 16 um pad covers two
+or three straps in each direction and so four to nine crossings, 73 for VDD
+and 78 for VSS in all (``signoff/saumur_vbr.power.toml``).
+
+The static drop may reach 3% of the supply at 1.25 times full load
+(integration notes, section 6). Static drop is linear in current, so the
+limit at full load is 3% / 1.25 = 2.4%, or 16.8 mV of 0.7 V, on each rail.
+Full load in run ``full2`` drew 155.6 mW, 64 mW of it in the macros at
+their locked figures (10 x 4.0 mW plus 4 x 6.0 mW), which is 155.6 / 0.7 =
+222 mA on each rail, or about 22 mA per pad.
+
+The 16.8 mV are shared by the mesh and straps from the pads down to M5, the
+via stacks from M5 to the rails, and the rails between two stacks. Run
+``full2`` measured the total at every pin. Its pin voltages give the split
+at the worst pins as listed below.
+
+=====  ========  ===============================  ==============================================
+Rail   Drop      Worst pin                        Share
+=====  ========  ===============================  ==============================================
+VDD    15.8 mV   ``u_gather/u_bank7/u_ram``       not split, a macro pin fed through the
+       (2.26%)                                    macro's own M4 stripes
+VSS    14.8 mV   ``clkbuf_2_1_0_u_ingest/``       6.2 mV down to the rail, measured at pins of
+       (2.11%)   ``gated_clk``                    the same rail 10 um east, and 8.5 mV along
+                                                  the rail
+=====  ========  ===============================  ==============================================
+
+The VSS pin sits at the west end of a row that begins at ``u_buf1``'s halo,
+so its rail is fed from the east only. The drop of the levels above the
+rails was not measured one layer at a time. The mean drop over all pins was
+6.1 mV on VDD.
+
+11.4  Scan
+----------
+
+The flow replaces every flip-flop by its scan twin after the floorplan
+(DFFHQNx1 to x3 by SDFHx1 to x3) and stitches eight chains after global
+placement (``flow/scan.tcl``). The chains are listed below for run
+``route3``.
+
+=======================  ===============================================================
+Figure                   Value
+=======================  ===============================================================
+flip-flops               11,920 scan flip-flops of both clocks
+chains                   8, from ``test_scan_in[k]`` to ``test_scan_out[k]``
+length                   11,920 / 8 = 1,490 flip-flops on every chain
+lockup latches           11 (DLLx1), one where a chain passes from one clock branch to
+                         the next
+scan input               a BUFx2 at each ``test_scan_in`` pin
+scan output              a BUFx4f at each ``test_scan_out`` pin, driven from the last
+                         flip-flop's QN
+scan enable              ``test_scan_en`` to every SE pin
+=======================  ===============================================================
+
+The order is set by clock and place. The flip-flops are grouped by clock
+branch (the ungated root, the ten gates and ``pclk``). The branches of
+``clk`` come first, from north to south by the centre of their flip-flops,
+and the ``pclk`` branch last. Inside a branch the order runs in a
+serpentine over 16 horizontal bands of the core, each 172.26 / 16 = 10.77
+um high, from the south band up, west to east in the first band and back in
+the next. The whole order is then cut into eight equal chains. Twelve
+branches in one order have eleven borders, and no cut fell on one, so run
+``route3`` has eleven lockup latches. A synchronizer's first stage is moved
+off the end of its chain, so that the scan output never becomes a second
+load of it.
+
+A lockup latch stands by the last flip-flop of the branch that it leaves
+and is clocked by that flip-flop's clock net, so it joins a leaf of that
+branch nearby. The long hop is then the latch's output, which holds until
+the falling edge. The chains invert, because SDFH has only an inverted
+output. In shift mode ``test_mode`` opens every gate, both clocks run at 10
+ns, the tester drives ``test_scan_in`` up to 4 ns after the clock edge and
+strobes ``test_scan_out`` 4 ns ahead of the next one. The routed netlist of
+run ``route3`` shifted through all eight chains (``make own-checks``).
+
+11.5  Size
+----------
+
+The architecture planned about 50,000 cells, with a ceiling of 100,000.
+Synthesis gives more, with every function of sections 3 to 10 in place. No
+function is cut and nothing is added to reach a size. The corrected figures
+are listed below, with the commit of the flow that made each.
+
+====================================  ==============  =======  ======  ===========
+Netlist                               ``BASE_DEPTH``  Commit   Cells   Run
+====================================  ==============  =======  ======  ===========
+synthesized                           48              748625a  84,633  ``synth48``
+synthesized                           32              9e25db4  80,796  ``route3``
+synthesized                           32              9574aa6  80,966  ``route4``
+routed, without taps, fill or macros  32              9e25db4  91,519  ``route3``
+====================================  ==============  =======  ======  ===========
+
+``BASE_DEPTH`` is 32, the bottom of its range, because it comes nearest the
+plan. At 48 ``u_base`` alone held 11,940 cells (run ``synth48``), against
+8,482 at 32, or about 216 cells for each entry. The flow of commit 9574aa6
+keeps state encodings and table lookups as written. It adds 170 cells, 292
+more in ``u_regs`` and 171 fewer in ``u_gather``. Layout adds the clock
+tree and the repair buffers (4,812 hold buffers after the tree of run
+``route3``).
+
+The cells of each unit are listed below, counted by
+``scripts/cell_count.py`` from the synthesized netlist of run ``route4``
+(``build/flow/results/asap7/saumur_vbr/base/1_2_yosys.v``). A cell counts
+for the unit whose instance name begins its path (``u_gather/``), and
+macros count as cells. On the netlist of run ``route3`` the script gives
+80,796, the figure above.
+
+================  ======  =====  ==========  =====  ===========  =========  ======  ======
+Unit              Cells   Share  Flip-flops  Gates  Buffers and  XOR, XNOR  Macros  Other
+                                                    inverters    and MAJ
+================  ======  =====  ==========  =====  ===========  =========  ======  ======
+``u_gather``      18,534  22.9%  3,030       1      2,743        1,225      8       11,527
+``u_ordinal``     18,096  22.4%  3,155       1      1,896        5,314      0       7,730
+``u_lane0``       9,263   11.4%  1,279       1      1,529        1,647      1       4,806
+``u_lane1``       9,263   11.4%  1,279       1      1,529        1,647      1       4,806
+``u_base``        8,482   10.5%  757         1      1,548        1,174      0       5,002
+``u_ingest``      7,236   8.9%   1,059       1      1,581        145        2       4,448
+``u_expand``      3,535   4.4%   464         1      543          33         2       2,492
+``u_regs``        3,281   4.1%   484         1      923          1          0       1,872
+``u_shade``       2,976   3.7%   624         1      729          2          0       1,620
+``u_bist``        286     0.4%   39          1      67           2          0       177
+``u_reset_sync``  4       0.0%   2           0      2            0          0       0
+top level         10      0.0%   0           0      9            0          0       1
+total             80,966  100%   12,172      10     13,099       11,190     14      44,481
+================  ======  =====  ==========  =====  ===========  =========  ======  ======
+
+The counts give the cause of the excess over the plan.
+
+* Register arrays. The 12,172 flip-flops are 15.0% of the cells. ASAP7 has
+  no flip-flop with an enable, so every register that holds its value adds
+  a multiplexer, which counts under other logic. The largest arrays are the
+  dictionary of ``u_ordinal`` (128 entries of 20 bits, 2,560 of its 3,155
+  flip-flops), the record queue, tags and address operands of ``u_gather``
+  (3,030) and the base table of ``u_base`` (32 entries of 20 bits, 640 of
+  757).
+* Comparators and wide datapaths. The 11,190 XOR, XNOR and majority cells
+  are 13.8%. ``u_ordinal`` holds 5,314 of them, close to the 256 x 20 =
+  5,120 bit compares of two lookups a cycle against 128 entries. Each lane
+  holds 1,647 for the reciprocal multiply and the multiply back, ``u_base``
+  1,174 for 2 x 32 comparisons of 20 bits, and ``u_gather`` 1,225 for the
+  arithmetic of the 35-bit record address.
+* Two lanes. Resolving two runs a cycle doubles ``vbr_lane``, which makes
+  18,526 cells, 22.9%.
+* Buffers. Synthesis puts 13,099 buffers and inverters (16.2%) on its
+  high-fanout nets, such as the return valid that loads 256 data bits. The
+  placer removes them and adds back about 60% of their area, the share that
+  ``flow/floorplan.py`` counts.
+* Scan. Scan adds no cell in synthesis. In layout each flip-flop is
+  replaced by its twin, and 16 port buffers and 11 lockup latches are
+  added.

@@ -76,6 +76,11 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_post.tcl
 # Clock tree
 # ----------------------------------------------------------------------------
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+# Leaves of at most 12 sinks within 20 um, on BUFx8 to BUFx16f: the stock
+# 20 to 30 sinks over 50 um on BUFx24 left 22 to 24 loads a leaf and 430 ps
+# of insertion (run route4 probe), against about 400 ps with these.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
+                  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 # Run route1 lost 32 ps of setup and 16 ps of hold from the repair after

@@ -8,31 +8,7 @@ source $::env(SAUMUR_FLOW)/clock_tools.tcl
 # ----------------------------------------------------------------------------
 # Macros onto the register tree
 # ----------------------------------------------------------------------------
-# Each SRAM takes the leaf of its own branch whose buffer stands nearest to
-# its clock pin, so that it is clocked with the registers around it.
-foreach entry $::sram_clocks {
-    lassign $entry name pin_name net_name
-    set inst  [$block findInst $name]
-    set iterm [$inst findITerm $pin_name]
-    set root  [$block findNet $net_name]
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set best ""
-    set best_distance 1e30
-    foreach leaf [clock_leaf_nets $root] {
-        set driver [clock_net_driver $leaf]
-        if {$driver eq ""} continue
-        lassign [[$driver getInst] getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} { error "cts: no register leaf below $net_name for $name" }
-    $iterm connect $best
-    utl::report [format "cts: %s/%s on %s, %.1f um from its buffer" $name $pin_name [$best getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-}
+source $::env(SAUMUR_FLOW)/cts_macros.tcl
 
 estimate_parasitics -placement
 

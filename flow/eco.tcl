@@ -46,20 +46,36 @@ repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 
-# Only new and resized cells may move, so every other route stays.
+# Only new and grown cells may move, so every other route stays. Run
+# route3's ECO lost the access point of an untouched flop's SE pin beside
+# a new delay cell (DRT-1231), so new cells keep a site clear on each side.
 proc eco_legalise {block placed} {
     set locked {}
+    set added {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $placed $name]} continue
-        if {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
+        if {![dict exists $placed $name]} {
+            if {![[$inst getMaster] isFiller]} { lappend added $name }
+            continue
+        }
+        set before [dict get $placed $name]
+        set master [$inst getMaster]
+        if {[lindex $before 0] ne [$master getName]} {
+            set old [[ord::get_db] findMaster [lindex $before 0]]
+            if {$old eq "NULL" || [$old getWidth] != [$master getWidth]} continue
+        }
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
     }
+    set padded [get_cells -quiet $added]
+    if {[llength $padded]} {
+        set_placement_padding -instances $padded -left 1 -right 1
+    }
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
+    utl::report "eco: [llength $padded] of [llength $added] new cells placed with a site clear on each side"
 }
 eco_legalise $block $placed
 
@@ -111,10 +127,9 @@ global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
                      -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
-# Run route3's ECO stopped 70 minutes into detailed routing on DRT-1231 (no
-# access point) at an untouched flop beside the new cells. Such a stop now
-# removes the wires of every net on the named instances and routes again,
-# up to three times. The pins are read from this stage's log. Not yet run.
+# A stop on DRT-1231 (no access point) removes the wires of every net on
+# the named instances and routes again, up to three times. The pins are
+# read from this stage's log.
 proc eco_access_failures {} {
     set log [file join $::env(LOG_DIR) 5_4_eco.log]
     set pins {}

@@ -15,6 +15,9 @@ import odb
 UTILIZATION  = 0.54
 ASPECT       = 1.5
 MARGIN       = 2.16
+# Outline frozen with the RTL, sized from its netlist at UTILIZATION
+DIE_WIDTH    = 264.87
+DIE_HEIGHT   = 176.58
 ROW_HALO     = 2.16
 CHANNEL      = 18.36
 EDGE_GAP     = 10.0
@@ -305,7 +308,12 @@ def main():
     ports = [bterm.getName() for bterm in block.getBTerms()]
     cells += (len(ports) - 2) * um(buffer.getWidth(), block) * um(buffer.getHeight(), block)
 
-    width, height, taps = core_size(cells, macro_area, tap_area)
+    sized_width, sized_height, taps = core_size(cells, macro_area, tap_area)
+    width = DIE_WIDTH - 2 * MARGIN
+    height = DIE_HEIGHT - 2 * MARGIN
+    taps = tap_estimate(width, height, tap_area)
+    print("floorplan: outline fixed at %.2f x %.2f um, the netlist alone would size %.2f x %.2f um"
+          % (DIE_WIDTH, DIE_HEIGHT, sized_width + 2 * MARGIN, sized_height + 2 * MARGIN))
 
     place, regions = arrange(width, height, size)
     check_arrangement(place, size_of, width, height)

@@ -44,4 +44,4 @@ three beat registers of the ingest unit account for most of the excess.
 ``BASE_DEPTH`` is set to 32, the bottom of its range, which comes nearest
 50,000 cells. Run ``ci2`` counted 80,830 cells at that depth. The count
 stays above the plan and below the specification's ceiling of 100,000.
-The die follows the measured area (section 7 of the specification's plan).
+The die follows the measured area (specification, section 11.1).

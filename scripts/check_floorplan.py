@@ -20,6 +20,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 # Targets
 # ----------------------------------------------------------------------------
 UTILIZATION   = (53.0, 55.0)
+DIE           = (0.0, 0.0, 264.87, 176.58)
 ASPECT        = 1.5
 ASPECT_SLACK  = 0.01
 EDGE_GAP      = 10.0
@@ -189,6 +190,8 @@ def check(facts, settings):
     utilization = 100 * (facts["cell_area"] + macro_area) / core_area
     if not UTILIZATION[0] <= utilization <= UTILIZATION[1]:
         fail(f"utilization {utilization:.2f}% outside {UTILIZATION[0]}..{UTILIZATION[1]}%")
+    if any(abs(a - b) > 0.001 for a, b in zip(die, DIE)):
+        fail("die %s, not the frozen outline %s" % (die, list(DIE)))
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     if abs(aspect / ASPECT - 1) > ASPECT_SLACK:
         fail(f"die aspect {aspect:.3f}, not 3:2")

@@ -93,3 +93,14 @@ min = 8000
 [[goal]]
 figure = "bench_returns_per_kcycle"
 min = 1000
+
+# outline fixed at RTL freeze: 264.87 x 176.58 um, 3:2 at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 46800
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51
