@@ -67,6 +67,13 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to the next"
 
+# Tester timing of the scan ports in shift, against the mean clk arrival
+[[timing.port]]
+name = "test_scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
