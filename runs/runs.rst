@@ -59,7 +59,11 @@ rtl2       8624fba  sign-off     none      none        none      none      none 
 rtl3       9574aa6  sign-off     none      none        none      none      none   none        rtl only, floorplan database;
                                                                                               every point proved or sampled
 route4     9574aa6  global route +20.6     0           -2.85     0         none   none        stopped at global route for
-                                                                                              the next session
+                                                                                              the next run
+route5     2413447  clock tree   +22.2     0           -14.8     none      none   none        12-sink leaves, own SRAM clock
+                                                                                              buffers; hold repair stalled
+                                                                                              at +4.9% area (RSZ-0064)
+route5     2413447  global route +20.1     0           +2.39     0         none   none        199 hold endpoints, 7 buffers
 =========  =======  ===========  ========  ==========  ========  ========  =====  ==========  =============================
 
 2  Records
@@ -72,4 +76,5 @@ The records of the runs that decided something are in this folder:
 (clock tree, routing and GDS), ``route2.rst`` (the 3:2 run, its ECO
 and the whole sign-off run ``full1``) and ``route3.rst`` (register names,
 rail vias and clock edges, the runs ``rtlcheck``, ``rtl2`` and ``rtl3``,
-and the whole sign-off run ``full2``).
+and the whole sign-off run ``full2``) and ``route5.rst`` (clock tree
+probes, SRAM clock buffers, hold repair and the setup lost in routing).
