@@ -104,9 +104,49 @@ most of it on one net: ``u_gather/_17768_`` (an ``AO21x1`` driving three
 SRAM address pins on the macros' left edge) went from 14.3 fF and 119 ps
 of slew to 19.3 fF and 165 ps. The next stages' delays follow the slew.
 
-5  Not run
+5  Detailed routing and sign-off run full3
+=========================================
+
+Detailed routing took 2 h 05 min on 8 threads (peak 34.2 GB) and ended
+with no violation. The final report read setup +27.7 ps and hold +3.45 ps
+with extracted parasitics, so no ECO was run on this base. Sign-off run
+``full3`` judged it whole at commit 25bbeff:
+
+.. code-block:: text
+
+   FAIL  slack        51 of 57 items passed
+         fail output_setup/shift/SS: -3.3005 ns (at least 0), u_regs/request_data[29]$_DFFE_PP_/QN to test_scan_out[7]
+   OPEN  clocks       18 of 21 items passed
+         fail slew/func/TT: 60.784 ps (at most 60), u_regs/base_write$_SDFF_PP0_/CLK; 1 of 11926 pins over
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL saumur_vbr (not signed off): 24 passed; failed: rtl, slack; open: clocks
+
+=====================================  ==================  ==================
+Figure                                 full2 (route3)      full3 (route5)
+=====================================  ==================  ==================
+Setup at SS, func                      +1.32 ps            +29.9 ps
+Hold at FF, func                       -4.7 ps             +3.9 ps
+Hold at FF, shift                      -1.7 ps             +11.9 ps
+Clock slew at TT, worst                75.9 ps, 11 pins    60.8 ps, 1 pin
+rtl check                              98 registers fail   passes (pending row
+                                                           left over)
+IR drop VDD, VSS                       2.26%, 2.11%        2.25%, 2.00%
+Clock power at full load (TT)          17.98 mW            17.7 mW
+Routed cells                           91,519              90,656
+=====================================  ==================  ==================
+
+The rtl and slack failures at hold are only pending rows that nothing
+fails under any more. The new miss is the shift-mode scan output of
+chain 7, which ends on a ``pclk`` flip-flop of ``u_regs``: the 909 ps bound
+of the ``pclk`` to ``clk`` crossing applies to its path to the port, while
+the port's output delay in shift mode is 4 ns against ``clk``.
+
+6  Not run
 ==========
 
 - The delay cells ahead of the repair (section 2) are not in the flow.
 - The 25 ps hold margin was not changed.
 - No fix for the SRAM address nets of section 4 is in this run.
+- The ECO stage (with its new one-site clearance beside new cells) was not
+  run on this base.

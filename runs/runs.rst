@@ -64,6 +64,10 @@ route5     2413447  clock tree   +22.2     0           -14.8     none      none 
                                                                                               buffers; hold repair stalled
                                                                                               at +4.9% area (RSZ-0064)
 route5     2413447  global route +20.1     0           +2.39     0         none   none        199 hold endpoints, 7 buffers
+route5     2413447  detail route +27.7     0           +3.45     0         0      90,656      base run, no ECO
+full3      25bbeff  sign-off     +29.9     0           +3.9      none      0      90,656      whole run on route5's base run;
+                                                                                              scan out 7 in shift fails,
+                                                                                              clock slew 60.8 ps open
 =========  =======  ===========  ========  ==========  ========  ========  =====  ==========  =============================
 
 2  Records

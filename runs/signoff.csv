@@ -12,16 +12,17 @@ saumur_vbr,bench_returns_per_kcycle,1000
 saumur_vbr,bench_runs_per_kcycle,2467
 saumur_vbr,bench_stall_tile_cycles,458
 saumur_vbr,bench_tile_cycles,287
-saumur_vbr,cell_area_um2,12844.9
+saumur_vbr,cell_area_um2,12764.5
 saumur_vbr,core_area_um2,44882.3
 saumur_vbr,die_area_um2,46770.7
-saumur_vbr,excepted_endpoints,3020
+saumur_vbr,die_aspect,1.5
+saumur_vbr,excepted_endpoints,2988
 saumur_vbr,exceptions,22
-saumur_vbr,hold_slack_ns,-0.004708
+saumur_vbr,hold_slack_ns,0.00387
 saumur_vbr,max_delays_ns,0.909
 saumur_vbr,period_ns,0.909
-saumur_vbr,power_mw,155.563
-saumur_vbr,setup_slack_ns,0.001321
-saumur_vbr,synth_cells,80782
-saumur_vbr,timed_endpoints,78196
-saumur_vbr,wire_length_um,627132
+saumur_vbr,power_mw,155.043
+saumur_vbr,setup_slack_ns,-3.30051
+saumur_vbr,synth_cells,80952
+saumur_vbr,timed_endpoints,78166
+saumur_vbr,wire_length_um,617184

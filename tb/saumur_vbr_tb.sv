@@ -451,6 +451,9 @@ module saumur_vbr_tb;
   bit  reset_inject     = 1'b0;
   bit  pin_probe        = 1'b0;
   bit  bist_quiet       = 1'b0;
+  bit  sweep_release_first = 1'b0;
+  int  sweep_probe_cycle = 0;
+  int  sweep_probe_tag   = 0;
 
   // ==========================================================================
   // Agent state
@@ -608,6 +611,9 @@ module saumur_vbr_tb;
       if (core_reset_window) begin
         attr_hold = '0;
         for (int slot = 0; slot < 8; slot++) begin
+          if (rd_pending[slot]) begin
+            reads_in_flight--;
+          end
           rd_pending[slot] = 1'b0;
         end
       end
@@ -889,6 +895,19 @@ module saumur_vbr_tb;
       end
     end
 
+    // Sweep probes in the first cycles after rst_n rises
+    if (rst_n && sweep_release_first && rst_high_edges == 0) begin
+      sweep_release_first = 1'b0;
+      attr_release <= 1'b1;
+    end
+    if (rst_n && sweep_probe_cycle > 0 && rst_high_edges + 1 == sweep_probe_cycle) begin
+      sweep_probe_cycle = 0;
+      ret_valid <= 1'b1;
+      ret_tag   <= 6'(sweep_probe_tag);
+      ret_data  <= {8{$urandom}};
+      ret_real  = 1'b0;
+    end
+
     // Ports held by the sequence for first-cycle probes
     if (pin_probe && rst_n) begin
       pin_probe = 1'b0;
@@ -909,6 +928,7 @@ module saumur_vbr_tb;
   // ==========================================================================
   int presetn_low_edges = 0;
   longint apb_accesses  = 0;
+  realtime apb_setup_ns = 0.0;
   longint desc_writes   = 0;
   longint desc_reads    = 0;
 
@@ -922,6 +942,9 @@ module saumur_vbr_tb;
     else begin
       presetn_low_edges <= 0;
     end
+    if (reset_seen && apb_pslverr === 1'b1 && apb_pready !== 1'b1) begin
+      fail("apb_pslverr high without apb_pready");
+    end
   end
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
@@ -931,6 +954,7 @@ module saumur_vbr_tb;
     error     = 1'b0;
     rdata     = '0;
     @(posedge pclk);
+    apb_setup_ns = $realtime;
     apb_psel    <= 1'b1;
     apb_penable <= 1'b0;
     apb_pwrite  <= write;
@@ -1148,6 +1172,105 @@ module saumur_vbr_tb;
   endtask
 
   // ==========================================================================
+  // Activity per clk cycle, for the full-load window
+  // ==========================================================================
+  // A lane holds a record in P3 to P9 for seven cycles from the descriptor
+  // read that starts it, so its copy's reads show when it is busy.
+  localparam int ACTIVITY_CYCLES = 16384;
+  localparam int LANE_STAGES     = 7;
+
+  realtime activity_ns   [ACTIVITY_CYCLES];
+  logic [4:0] activity   [ACTIVITY_CYCLES];
+  longint  lane_read_at  [2] = '{-100, -100};
+  longint  lane_reads_seen [2] = '{0, 0};
+
+  always @(negedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (longint'(vbr_macro_count_pkg::reads[2 + lane]) != lane_reads_seen[lane]) begin
+        lane_reads_seen[lane] = vbr_macro_count_pkg::reads[2 + lane];
+        lane_read_at[lane]    = cycle;
+      end
+    end
+    if (cycle < ACTIVITY_CYCLES) begin
+      activity_ns[cycle] = clk_edge_ns;
+      activity[cycle]    = {pix_valid === 1'b1 && pix_ready,
+                            attr_valid,
+                            ret_valid && ret_real,
+                            cycle - lane_read_at[1] < LANE_STAGES,
+                            cycle - lane_read_at[0] < LANE_STAGES};
+    end
+  end
+
+  // The specification's full load: tiles of 512 runs of four pixels and 128
+  // records, a cache that answers in 48 cycles, a shader that takes every
+  // word and releases at once, so that each tile period holds 256 cycles of
+  // both lanes, 256 returns and one read with every pixel word.
+  task automatic full_load_check(input int first_tile, input int end_tile);
+    longint from_ns  = longint'(ret_first_ns[first_tile]);
+    longint to_ns    = longint'(ret_first_ns[end_tile]);
+    longint window   = 0;
+    longint lane0    = 0;
+    longint lane1    = 0;
+    longint lanes    = 0;
+    longint returns  = 0;
+    longint reads    = 0;
+    longint words    = 0;
+    longint all_four = 0;
+    int     periods  = end_tile - first_tile;
+    for (int index = 0; index < ACTIVITY_CYCLES && index < cycle; index++) begin
+      if (activity_ns[index] >= real'(from_ns) && activity_ns[index] < real'(to_ns)) begin
+        window++;
+        lane0    += activity[index][0];
+        lane1    += activity[index][1];
+        lanes    += activity[index][0] & activity[index][1];
+        returns  += activity[index][2];
+        reads    += activity[index][3];
+        words    += activity[index][4];
+        all_four += &activity[index][3:0];
+      end
+    end
+    for (int tile = first_tile; tile < end_tile; tile++) begin
+      begin
+        if (tile_runs[tile] != 512 || tile_pixels[tile] != 2048 || tile_records[tile] != 128) begin
+          fail($sformatf("full load: tile %0d has %0d runs, %0d pixels and %0d records", tile, tile_runs[tile],
+                         tile_pixels[tile], tile_records[tile]));
+        end
+        if (ret_last[tile] - ret_first[tile] + 1 != 256 || pix_last_at[tile] - pix_first[tile] + 1 != 256) begin
+          fail($sformatf("full load: tile %0d returns over %0d cycles and streams over %0d", tile,
+                         ret_last[tile] - ret_first[tile] + 1, pix_last_at[tile] - pix_first[tile] + 1));
+        end
+      end
+    end
+    $display("FIGURE full_load_cycles %0d", window);
+    $display("FIGURE full_load_lane0_cycles %0d", lane0);
+    $display("FIGURE full_load_lane1_cycles %0d", lane1);
+    $display("FIGURE full_load_lanes_cycles %0d", lanes);
+    $display("FIGURE full_load_returns %0d", returns);
+    $display("FIGURE full_load_attr_reads %0d", reads);
+    $display("FIGURE full_load_pixel_words %0d", words);
+    $display("FIGURE full_load_busy_cycles %0d", all_four);
+    if (ca_random || sh_ready_percent != 100 || sh_read_percent != 100 || !sh_release_now || ts_gap_percent != 0) begin
+      fail("full load: the agents are not at full rate");
+    end
+    if (periods < 4) begin
+      fail($sformatf("full load: the window holds %0d tile periods", periods));
+    end
+    // the window's ends are rounded to whole ns, so either may take in one more cycle
+    if (returns < 256 * periods || returns > 256 * periods + 2) begin
+      fail($sformatf("full load: %0d returns in %0d tile periods, expected %0d", returns, periods, 256 * periods));
+    end
+    if (lanes < 256 * periods) begin
+      fail($sformatf("full load: both lanes busy in %0d cycles of %0d tile periods, expected at least %0d", lanes, periods,
+                     256 * periods));
+    end
+    if (reads < words - periods - 1) begin
+      fail($sformatf("full load: %0d attribute reads with %0d pixel words", reads, words));
+    end
+    $display("check workload: full-load window of %0d cycles, %0d tile periods, both lanes %0d, returns %0d, reads %0d, all four %0d",
+             window, periods, lanes, returns, reads, all_four);
+  endtask
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
   task automatic bring_up(input string tables_name);
@@ -1192,6 +1315,7 @@ module saumur_vbr_tb;
     $display("FIGURE full_load_start_ns %0d", longint'(ret_first_ns[2]));
     $display("FIGURE full_load_end_ns %0d", longint'(ret_first_ns[tiles - 1]));
     $display("FIGURE cycles %0d", pix_last_at[tiles - 1] - run_first[0] + 1);
+    full_load_check(2, tiles - 1);
     if (period > 300) begin
       fail($sformatf("tile_cycles %0d above 300", period));
     end
@@ -2050,6 +2174,670 @@ module saumur_vbr_tb;
   endtask
 
   // ==========================================================================
+  // Reset sweep
+  // ==========================================================================
+  // The span runs from an access's setup edge until its acknowledge is
+  // synchronized low again, where the next access may raise its request.
+  localparam int  SWEEP_PCLK_CYCLES = 9;
+  localparam int  SWEEP_CLK_CYCLES  = 99;
+  localparam real RESET_MIN_NS      = 40.0;
+
+  localparam int KIND_PRESETN = 0;
+  localparam int KIND_RST     = 1;
+  localparam int KIND_BOTH    = 2;
+
+  // Edge times for the reset rules
+  realtime pclk_times [64];
+  int      pclk_count       = 0;
+  realtime rst_fall_ns      = -1.0;
+  realtime rst_rise_ns      = -1.0;
+  realtime presetn_rise_ns  = -1.0;
+  realtime core_in_ns  [4];
+  realtime core_out_ns [4];
+  int      edges_after_fall = 4;
+  int      edges_after_rise = 4;
+
+  always @(posedge pclk) begin
+    pclk_times[pclk_count % 64] = $realtime;
+    pclk_count++;
+  end
+
+  always @(negedge rst_n) begin
+    rst_fall_ns      = $realtime;
+    edges_after_fall = 0;
+  end
+
+  always @(posedge rst_n) begin
+    rst_rise_ns      = $realtime;
+    edges_after_rise = 0;
+  end
+
+  always @(posedge presetn) begin
+    presetn_rise_ns = $realtime;
+  end
+
+  always @(posedge clk) begin
+    if (edges_after_fall < 3) begin
+      edges_after_fall++;
+      core_in_ns[edges_after_fall] = $realtime;
+    end
+    if (edges_after_rise < 3) begin
+      edges_after_rise++;
+      core_out_ns[edges_after_rise] = $realtime;
+    end
+  end
+
+  function automatic realtime pclk_edge_after(input realtime time_ns, input int count);
+    int first = pclk_count > 64 ? pclk_count - 64 : 0;
+    for (int index = first; index < pclk_count; index++) begin
+      if (pclk_times[index % 64] > time_ns) begin
+        count--;
+        if (count == 0) begin
+          return pclk_times[index % 64];
+        end
+      end
+    end
+    return 1.0e12;
+  endfunction
+
+  // Response rule of an access set up after the last rst_n fall: 0 served,
+  // 1 pslverr, 2 either. The clk logic is in reset from the second or third
+  // clk edge after each rst_n edge, and the APB side sees that reset until
+  // the second or third pclk edge after the clk logic leaves it.
+  function automatic int core_reset_rule(input realtime setup_ns);
+    if (rst_fall_ns < 0.0 || setup_ns < rst_fall_ns) begin
+      return 0;
+    end
+    if (rst_rise_ns > rst_fall_ns && setup_ns >= pclk_edge_after(core_out_ns[3], 3)) begin
+      return 0;
+    end
+    if (setup_ns >= core_in_ns[3] && (rst_rise_ns < rst_fall_ns || setup_ns < pclk_edge_after(core_out_ns[2], 2))) begin
+      return 1;
+    end
+    return 2;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Register reference
+  // --------------------------------------------------------------------------
+  logic [31:0] mirror     [logic [11:0]];
+  logic [31:0] mirror_alt [logic [11:0]];
+  logic [47:0] reset_rules [0:63];
+  bit          base_loaded [64];
+  bit          desc_loaded [64];
+  bit          sweep_enabled;
+  string       rules_name = "reset_sweep";
+
+  // Misses are counted by cause and the sweep goes on, so that one run lists them all
+  int    sweep_points = 0;
+  int    miss_count [string];
+  string miss_first [string];
+  int    misses     = 0;
+  string point_name;
+
+  int    miss_point [string];
+
+  function automatic void miss(input string cause, input string detail);
+    if (!miss_count.exists(cause)) begin
+      miss_count[cause] = 0;
+      miss_point[cause] = -1;
+      miss_first[cause] = {point_name, ": ", detail};
+      $display("MISS %s: %s: %s (time %0.3f ns)", cause, point_name, detail, $realtime);
+    end
+    if (miss_point[cause] != sweep_points) begin
+      miss_point[cause] = sweep_points;
+      miss_count[cause]++;
+      misses++;
+    end
+  endfunction
+
+  task automatic load_reset_rules(input string name);
+    string path = {"tests/cases/", name, ".regs"};
+    for (int index = 0; index < 64; index++) begin
+      reset_rules[index] = '0;
+    end
+    $readmemh(path, reset_rules);
+    if (reset_rules[0] == 0 || reset_rules[0] > 63) begin
+      fail($sformatf("reset rules %s hold %0d rows", path, reset_rules[0]));
+    end
+  endtask
+
+  // rst_n action of a register: 1 reset to value, 0 kept
+  task automatic reset_rule(input logic [11:0] address, output bit reset, output logic [31:0] value);
+    logic [11:0] key = address >= BASE0 ? BASE0 : address;
+    for (int index = 1; index <= int'(reset_rules[0]); index++) begin
+      if (reset_rules[index][47:36] == key) begin
+        reset = reset_rules[index][32];
+        value = reset_rules[index][31:0];
+        return;
+      end
+    end
+    fail($sformatf("no reset rule for register %h", address));
+  endtask
+
+  function automatic bit is_table(input logic [11:0] address);
+    return address == DRAW_COUNT || address == PRIM_COUNT || address == DESC_CTRL || address >= BASE0;
+  endfunction
+
+  function automatic logic [31:0] written_value(input logic [11:0] address, input logic [31:0] data,
+                                                input logic [31:0] old);
+    if (address == CTRL)       return {31'd0, data[0]};
+    if (address == ERRORS)     return old & ~{27'd0, data[4:0]};
+    if (address == IRQ_ENABLE) return {27'd0, data[4:0]};
+    if (address == DRAW_COUNT) return {25'd0, data[6:0]};
+    if (address == PRIM_COUNT) return {12'd0, data[19:0]};
+    if (address >= BASE0)      return {12'd0, data[19:0]};
+    if (address >= DESC_DATA0 && address < DESC_CTRL) return data;
+    return old;
+  endfunction
+
+  // Table writes are refused while ENABLE is set; the sweep writes tables only with the block idle
+  function automatic bit refused_now(input logic [11:0] address);
+    return is_table(address) && mirror[CTRL][0];
+  endfunction
+
+  function automatic bit mirror_holds(input logic [11:0] address, input logic [31:0] value);
+    return value === mirror[address] || (mirror_alt.exists(address) && value === mirror_alt[address]);
+  endfunction
+
+  task automatic mirror_start();
+    mirror.delete();
+    mirror_alt.delete();
+    mirror[CTRL]       = 32'h0;
+    mirror[ERRORS]     = 32'h0;
+    mirror[IRQ_ENABLE] = 32'h0;
+    mirror[DRAW_COUNT] = {25'd0, table_draw_count[6:0]};
+    mirror[PRIM_COUNT] = {12'd0, table_prim_count[19:0]};
+    mirror[BIST_MAP]   = 32'h0;
+    mirror[CONFIG]     = 32'(depth);
+    for (int word = 0; word < 8; word++) begin
+      mirror[DESC_DATA0 + 12'(4 * word)] = 32'h0;
+    end
+    for (int entry = 0; entry < depth; entry++) begin
+      if (base_loaded[entry]) begin
+        mirror[BASE0 + 12'(4 * entry)] = {12'd0, table_base[entry]};
+      end
+    end
+  endtask
+
+  // An access with no reset near it: its response and effect are exact
+  task automatic plain_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] rdata);
+    bit error;
+    bit abandoned;
+    bit refused = write && refused_now(address);
+    apb_access(write, address, data, rdata, error, abandoned);
+    if (abandoned) begin
+      fail($sformatf("%s: access to %h abandoned with no presetn", point_name, address));
+    end
+    if (error !== refused) begin
+      miss("plain access response", $sformatf("%s %h: pslverr %b, expected %b", write ? "write" : "read", address, error, refused));
+    end
+    if (write && !error && mirror.exists(address)) begin
+      mirror[address] = written_value(address, data, mirror[address]);
+      mirror_alt.delete(address);
+    end
+    if (!write && !error && mirror.exists(address)) begin
+      if (!mirror_holds(address, rdata)) begin
+        miss("register value", $sformatf("%h reads %h, expected %h", address, rdata, mirror[address]));
+      end
+      mirror[address] = rdata;
+      mirror_alt.delete(address);
+    end
+  endtask
+
+  // A read after a reset: retried while the rules allow pslverr
+  task automatic read_after_reset(input logic [11:0] address, input bit core_reset, output logic [31:0] rdata);
+    bit error;
+    bit abandoned;
+    int rule;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      apb_access(1'b0, address, 32'd0, rdata, error, abandoned);
+      rule = core_reset ? core_reset_rule(apb_setup_ns) : 0;
+      if (abandoned) begin
+        fail($sformatf("%s: read of %h abandoned", point_name, address));
+      end
+      if (error && rule == 0) begin
+        miss("access after the reset window", $sformatf("read of %h set up at %0.3f ns completes with pslverr", address, apb_setup_ns));
+      end
+      if (!error && rule == 1) begin
+        miss("access inside the clk reset window served",
+             $sformatf("read of %h set up at %0.3f ns is served; clk logic left reset at %0.3f ns, APB side sees it until %0.3f ns at least",
+                       address, apb_setup_ns, core_out_ns[2], pclk_edge_after(core_out_ns[2], 2)));
+      end
+      if (!error) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: read of %h refused 8 times after the reset", point_name, address));
+  endtask
+
+  task automatic check_register(input logic [11:0] address, input bit core_reset);
+    logic [31:0] rdata;
+    read_after_reset(address, core_reset, rdata);
+    if (address == STATUS) begin
+      if (core_reset ? rdata !== mirror[STATUS] : rdata[31:2] !== 30'd0) begin
+        miss("register value", $sformatf("STATUS reads %h", rdata));
+      end
+      return;
+    end
+    if (!mirror_holds(address, rdata)) begin
+      miss("register value", $sformatf("%h reads %h, expected %h%s", address, rdata, mirror[address],
+                                       mirror_alt.exists(address) ? $sformatf(" or %h", mirror_alt[address]) : ""));
+    end
+    mirror[address] = rdata;
+    mirror_alt.delete(address);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Traffic states
+  // --------------------------------------------------------------------------
+  task automatic sweep_wrap();
+    if (tiles_done >= tiles) begin
+      @(negedge clk);
+      agents_restart(0);
+      ts_stop = 0;
+    end
+  endtask
+
+  task automatic sweep_enable();
+    logic [31:0] rdata;
+    sweep_wrap();
+    @(negedge clk);
+    ts_forbid = 1'b0;
+    ts_stop   = ts_tile + 2 > tiles ? tiles : ts_tile + 2;
+    if (mirror[CTRL][0] !== 1'b1) begin
+      plain_access(1'b1, CTRL, 32'h1, rdata);
+    end
+    sweep_enabled = 1'b1;
+  endtask
+
+  // The tile in flight completes, then the block idles with the next beat held on the port
+  task automatic sweep_disable();
+    logic [31:0] rdata;
+    longint start = cycle;
+    plain_access(1'b1, CTRL, 32'h0, rdata);
+    while (ts_beat != tile_beat_base[ts_tile]) begin
+      @(negedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("%s: tile %0d not accepted to its end after ENABLE was cleared", point_name, ts_tile));
+      end
+    end
+    ts_stop = ts_tile;
+    wait_tiles(ts_tile, 20000);
+    wait_idle(point_name);
+    @(negedge clk);
+    ts_forbid     = 1'b1;
+    sweep_enabled = 1'b0;
+  endtask
+
+  function automatic logic [11:0] random_register(input bit for_write);
+    int pick;
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      pick = int'($urandom % 10);
+      case (pick)
+        0: return CTRL;
+        1: return ERRORS;
+        2: return IRQ_ENABLE;
+        3, 4: return DESC_DATA0 + 12'(4 * ($urandom % 8));
+        5: return BASE0 + 12'(4 * ($urandom % 8));
+        6: return DRAW_COUNT;
+        7: return PRIM_COUNT;
+        default: begin
+          if (!for_write) begin
+            return pick == 8 ? CONFIG : BIST_MAP;
+          end
+        end
+      endcase
+    end
+    return IRQ_ENABLE;
+  endfunction
+
+  function automatic logic [31:0] random_data(input logic [11:0] address);
+    if (address == CTRL) begin
+      return {31'd0, sweep_enabled};
+    end
+    if (address >= BASE0) begin
+      return 32'($urandom % 1000000);
+    end
+    return $urandom;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // One sweep point
+  // --------------------------------------------------------------------------
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] old;
+    logic [31:0] rdata;
+    bit          refused;
+    bit          error;
+    bit          abandoned;
+    bit          started;
+    realtime     setup_ns;
+    realtime     end_ns;
+  } swept_access_t;
+
+  int sweep_late_starts = 0;
+  int sweep_tag_taken   = 0;
+
+  task automatic swept_run(inout swept_access_t access);
+    access.refused = access.write && refused_now(access.address);
+    access.old     = mirror.exists(access.address) ? mirror[access.address] : 32'h0;
+    access.started = 1'b1;
+    apb_access(access.write, access.address, access.data, access.rdata, access.error, access.abandoned);
+    access.setup_ns = apb_setup_ns;
+    access.end_ns   = $realtime;
+  endtask
+
+  // Response and effect of an access that a reset may have cut
+  task automatic swept_judge(input swept_access_t access, input int kind, input string name);
+    logic [31:0] value;
+    int rule;
+    if (!access.started) begin
+      return;
+    end
+    // one that ends before the reset is exact, one that overlaps it may end either way
+    rule = kind == KIND_PRESETN || access.end_ns < rst_fall_ns ? 0
+         : access.setup_ns < rst_fall_ns ? 2 : core_reset_rule(access.setup_ns);
+    if (!access.abandoned) begin
+      if (access.error && !access.refused && rule == 0) begin
+        miss("cut access response", $sformatf("%s %s of %h completes with pslverr", name, access.write ? "write" : "read", access.address));
+      end
+      if (!access.error && (access.refused || rule == 1)) begin
+        miss("cut access response", $sformatf("%s %s of %h set up at %0.3f ns is served", name, access.write ? "write" : "read",
+                                              access.address, access.setup_ns));
+      end
+      if (!access.write && !access.error && mirror.exists(access.address) && access.address != STATUS &&
+          access.rdata !== access.old) begin
+        miss("cut access read data", $sformatf("%s read of %h returns %h, expected %h", name, access.address, access.rdata, access.old));
+      end
+    end
+    if (!access.write || access.refused || !mirror.exists(access.address)) begin
+      return;
+    end
+    value = written_value(access.address, access.data, access.old);
+    if (!access.abandoned && !access.error) begin
+      mirror[access.address] = value;
+      mirror_alt.delete(access.address);
+    end
+    else if (value !== mirror[access.address]) begin
+      mirror_alt[access.address] = value;
+    end
+  endtask
+
+  task automatic sweep_point(input int kind, input int offset);
+    swept_access_t first;
+    swept_access_t second;
+    logic [31:0] rdata;
+    logic [31:0] reset_value;
+    logic [11:0] post_address;
+    bit          post_error;
+    bit          post_abandoned;
+    bit          reset_it;
+    bit          ab_done;
+    bit          core_reset;
+    bit          late;
+    bit          reset_begun;
+    realtime     post_setup;
+    int          post_rule;
+    int          probe_cycle;
+    int          descriptor;
+    int          word;
+    logic [11:0] checks [$];
+
+    sweep_points++;
+    core_reset = kind != KIND_PRESETN;
+    case (kind)
+      KIND_PRESETN: point_name = "presetn";
+      KIND_RST:     point_name = "rst_n";
+      default:      point_name = "both resets";
+    endcase
+    point_name = $sformatf("%s in cycle %0d", point_name, offset);
+
+    // Random start state: traffic, registers, sometimes a TAG error
+    if (core_reset && $urandom % 4 == 0) begin
+      if (sweep_enabled) begin
+        sweep_disable();
+      end
+    end
+    else if (!sweep_enabled) begin
+      sweep_enable();
+    end
+    if (sweep_enabled) begin
+      @(negedge clk);
+      ts_stop = ts_tile + 2 > tiles ? tiles : ts_tile + 2;
+      clk_wait(int'($urandom % 300));
+    end
+    if ($urandom % 4 == 0) begin
+      @(negedge clk);
+      stray_tag     = 50 + int'($urandom % 14);
+      stray_request = 1'b1;
+      for (int wait_cycles = 0; wait_cycles < 2000 && stray_request; wait_cycles++) begin
+        @(negedge clk);
+      end
+      if (!stray_request) begin
+        clk_wait(4);
+        mirror[ERRORS] = mirror[ERRORS] | 32'h10;
+      end
+      stray_request = 1'b0;
+    end
+    repeat (1 + $urandom % 2) begin
+      post_address = random_register(1'b1);
+      if (post_address == CTRL || refused_now(post_address) || is_table(post_address)) begin
+        post_address = IRQ_ENABLE;
+      end
+      plain_access(1'b1, post_address, random_data(post_address), rdata);
+    end
+
+    // Two accesses back to back, the reset in one cycle of the first one's handshake
+    first.write    = $urandom % 2;
+    first.address  = random_register(first.write);
+    first.data     = random_data(first.address);
+    first.started  = 1'b0;
+    second.write   = $urandom % 2;
+    second.address = random_register(second.write);
+    second.data    = random_data(second.address);
+    second.started = 1'b0;
+    while (second.address == first.address) begin
+      second.address = random_register(second.write);
+      second.data    = random_data(second.address);
+    end
+    post_address = first.address == CONFIG || second.address == CONFIG ? IRQ_ENABLE : CONFIG;
+    if (post_address == first.address || post_address == second.address) begin
+      post_address = BIST_MAP;
+    end
+    probe_cycle = 1 + int'($urandom % 4);
+    ab_done     = 1'b0;
+    reset_begun = 1'b0;
+    fork
+      begin
+        swept_run(first);
+        if (!reset_begun) begin
+          swept_run(second);
+        end
+        ab_done = 1'b1;
+      end
+      begin
+        @(posedge pclk);
+        if (kind == KIND_PRESETN) begin
+          repeat (offset) @(posedge pclk);
+          #(0.3 + real'($urandom % 9400) / 1000.0);
+        end
+        else begin
+          @(posedge clk);
+          repeat (offset) @(posedge clk);
+          #(0.1 + real'($urandom % 700) / 1000.0);
+        end
+        reset_begun = 1'b1;
+        if (kind != KIND_RST) presetn = 1'b0;
+        if (kind != KIND_PRESETN) rst_n = 1'b0;
+        #(RESET_MIN_NS);
+        presetn = 1'b1;
+        rst_n   = 1'b1;
+        if (core_reset) begin
+          ts_stop             = ts_tile + 1 > tiles ? tiles : ts_tile + 1;
+          ts_forbid           = 1'b1;
+          zero_reads          = 6;
+          sweep_release_first = 1'b1;
+          sweep_probe_cycle   = probe_cycle;
+          sweep_probe_tag     = int'($urandom % 64);
+        end
+
+        // APB access in the first pclk cycle after the reset, unless the bus is still busy
+        late = !ab_done;
+        if (late) begin
+          sweep_late_starts++;
+          wait (ab_done);
+        end
+        apb_access(1'b0, post_address, 32'd0, rdata, post_error, post_abandoned);
+        post_setup = apb_setup_ns;
+      end
+    join
+
+    // Reference: the cut accesses, then the reset itself
+    swept_judge(first, kind, "first");
+    swept_judge(second, kind, "second");
+    if (core_reset) begin
+      foreach (mirror[address]) begin
+        reset_rule(address, reset_it, reset_value);
+        if (reset_it) begin
+          mirror[address] = reset_value;
+          mirror_alt.delete(address);
+        end
+      end
+      reset_rule(STATUS, reset_it, reset_value);
+      mirror[STATUS] = reset_value;
+      // a stray return on the port in the first two cycles may fall inside the reset
+      mirror[ERRORS] = probe_cycle >= 3 ? 32'h10 : 32'h0;
+      if (probe_cycle < 3) begin
+        mirror_alt[ERRORS] = 32'h10;
+      end
+    end
+
+    // The access in the first cycle after the reset
+    post_rule = core_reset ? core_reset_rule(post_setup) : 0;
+    if (post_abandoned) begin
+      fail($sformatf("%s: first access after the reset abandoned", point_name));
+    end
+    if (post_error && post_rule == 0) begin
+      miss("first access after the reset", $sformatf("read of %h set up at %0.3f ns completes with pslverr", post_address, post_setup));
+    end
+    if (!post_error && post_rule == 1) begin
+      miss("access inside the clk reset window served",
+           $sformatf("read of %h set up at %0.3f ns is served; clk logic left reset at %0.3f ns, APB side sees it until %0.3f ns at least",
+                     post_address, post_setup, core_out_ns[2], pclk_edge_after(core_out_ns[2], 2)));
+    end
+    if (!post_error && !mirror_holds(post_address, rdata)) begin
+      miss("register value", $sformatf("first access after the reset: %h reads %h, expected %h", post_address, rdata, mirror[post_address]));
+    end
+    if (!late && pclk_edge_after(kind == KIND_PRESETN ? presetn_rise_ns : rst_rise_ns, 1) != post_setup) begin
+      fail($sformatf("%s: first access after the reset not set up in the first pclk cycle", point_name));
+    end
+
+    // Every register against the reference, the cut ones included
+    checks = '{CTRL, STATUS, ERRORS, IRQ_ENABLE, DRAW_COUNT, PRIM_COUNT, BIST_MAP, CONFIG,
+               DESC_DATA0 + 12'(4 * ($urandom % 8)), BASE0 + 12'(4 * ($urandom % 8))};
+    if (first.address >= DESC_DATA0) checks.push_back(first.address);
+    if (second.address >= DESC_DATA0) checks.push_back(second.address);
+    foreach (checks[index]) begin
+      check_register(checks[index], core_reset);
+    end
+    if (mirror[ERRORS] == 32'h10) begin
+      sweep_tag_taken++;
+    end
+
+    // Descriptors keep their contents through rst_n
+    if (core_reset) begin
+      descriptor = int'($urandom % 8);
+      word       = int'($urandom % 8);
+      plain_access(1'b1, DESC_CTRL, 32'(descriptor), rdata);
+      for (int index = 0; index < 8; index++) begin
+        mirror[DESC_DATA0 + 12'(4 * index)] = table_desc[descriptor][index];
+      end
+      check_register(DESC_DATA0 + 12'(4 * word), 1'b0);
+    end
+    repeat (4) @(posedge pclk);
+    if (apb_irq !== |(mirror[ERRORS] & mirror[IRQ_ENABLE])) begin
+      miss("apb_irq", $sformatf("apb_irq %b with ERRORS %h and IRQ_ENABLE %h", apb_irq, mirror[ERRORS], mirror[IRQ_ENABLE]));
+    end
+
+    // Tables back to the case's values, then traffic again
+    if (core_reset || !sweep_enabled) begin
+      if (mirror[CTRL][0]) begin
+        plain_access(1'b1, CTRL, 32'h0, rdata);
+      end
+      if (mirror[DRAW_COUNT] !== {25'd0, table_draw_count[6:0]}) begin
+        plain_access(1'b1, DRAW_COUNT, table_draw_count, rdata);
+      end
+      if (mirror[PRIM_COUNT] !== {12'd0, table_prim_count[19:0]}) begin
+        plain_access(1'b1, PRIM_COUNT, table_prim_count, rdata);
+      end
+      for (int entry = 0; entry < 8; entry++) begin
+        if (mirror[BASE0 + 12'(4 * entry)] !== {12'd0, table_base[entry]}) begin
+          plain_access(1'b1, BASE0 + 12'(4 * entry), 32'(table_base[entry]), rdata);
+        end
+      end
+    end
+    plain_access(1'b1, IRQ_ENABLE, $urandom, rdata);
+    if (core_reset && sweep_enabled) begin
+      sweep_enable();
+      wait_tiles(ts_tile + 1 > tiles ? tiles : ts_tile + 1, 20000);
+    end
+    sweep_wrap();
+  endtask
+
+  task automatic test_reset_sweep();
+    string name;
+    bring_up("tables_small");
+    if (depth < 8) begin
+      fail("the sweep writes BASE0 to BASE7");
+    end
+    if ($value$plusargs("regs=%s", name)) begin
+      rules_name = name;
+    end
+    load_reset_rules(rules_name);
+    for (int entry = 0; entry < 64; entry++) begin
+      base_loaded[entry] = entry < 8;
+      desc_loaded[entry] = entry < 8;
+    end
+    mirror_start();
+    start_case("resets", 0);
+    ca_random        = 1'b1;
+    ca_max_latency   = 60;
+    ca_ready_percent = 90;
+    sh_ready_percent = 80;
+    sh_release_delay = 2;
+    sh_release_now   = 1'b0;
+    sweep_enabled    = 1'b0;
+    sweep_enable();
+
+    for (int offset = 0; offset < SWEEP_CLK_CYCLES; offset++) begin
+      sweep_point(KIND_RST, offset);
+      sweep_point(KIND_BOTH, offset);
+      if (offset % 5 == 0) begin
+        sweep_point(KIND_PRESETN, (offset / 5) % SWEEP_PCLK_CYCLES);
+      end
+    end
+    for (int offset = 0; offset < SWEEP_PCLK_CYCLES; offset++) begin
+      sweep_point(KIND_PRESETN, offset);
+    end
+
+    $display("FIGURE reset_sweep_points %0d", sweep_points);
+    $display("FIGURE reset_sweep_misses %0d", misses);
+    $display("check reset_sweep: %0d points, %0d first accesses delayed by the access in flight, TAG set by %0d probes, %0d pixel words, %0d requests, %0d attribute reads checked",
+             sweep_points, sweep_late_starts, sweep_tag_taken, pix_checks, req_checks, attr_checks);
+    foreach (miss_count[cause]) begin
+      $display("MISS %s: %0d points, first %s", cause, miss_count[cause], miss_first[cause]);
+    end
+    if (misses > 0) begin
+      fail($sformatf("%0d reset sweep misses in %0d causes", misses, miss_count.num()));
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   real watchdog_ns = 400000.0;
@@ -2101,12 +2889,17 @@ module saumur_vbr_tb;
       "apb":      test_apb();
       "bist":     test_bist();
       "long":     test_long();
+      "reset_sweep": test_reset_sweep();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     pass();
   end
 
   initial begin
+    string name;
+    if ($value$plusargs("test=%s", name) && name == "reset_sweep") begin
+      watchdog_ns = 2000000.0;
+    end
     #(watchdog_ns);
     fail("watchdog");
   end
