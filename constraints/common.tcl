@@ -89,13 +89,63 @@ if {$mode ne "shift"} {
 # ----------------------------------------------------------------------------
 # Scan ports in shift
 # ----------------------------------------------------------------------------
-# The tester drives test_scan_in from 0 to 4000 ps after the clk edge and
-# strobes test_scan_out 4000 ps ahead of the next one.
+# In shift the tester pulses clk and pclk together, at one period. It drives
+# test_scan_in from 0 to 4000 ps after the edge and strobes test_scan_out
+# 4000 ps ahead of the next one. Each port is timed against the clock of the
+# register at its end of the chain: a chain that begins or ends in the APB
+# registers does so on pclk, and the 909 ps bound between the asynchronous
+# functional clocks (below) must not reach the tester's strobe.
+
+# The register clock pin at the far end of a scan port's buffers and
+# inverters, or "" where no register is found (before the chains are
+# stitched, the ports are tied).
+proc scan_port_register {port} {
+    set net [get_nets -quiet [get_full_name $port]]
+    for {set step 0} {$step < 16 && $net ne ""} {incr step} {
+        if {[get_property $port direction] eq "input"} {
+            set next [get_pins -quiet -of_objects $net -filter "direction == input"]
+        } else {
+            set next [get_pins -quiet -of_objects $net -filter "direction == output"]
+        }
+        if {[llength $next] != 1} { return "" }
+        set inputs [get_pins -quiet -of_objects [get_cells -of_objects $next] -filter "direction == input"]
+        foreach pin $inputs {
+            if {[get_property $pin is_register_clock]} { return $pin }
+        }
+        if {[get_property $port direction] eq "input"} {
+            set through [get_pins -quiet -of_objects [get_cells -of_objects $next] -filter "direction == output"]
+        } else {
+            set through $inputs
+        }
+        if {[llength $through] != 1} { return "" }
+        set net [get_nets -quiet -of_objects $through]
+    }
+    return ""
+}
+
+# The budget arguments of a scan port: pclk's where its register is on
+# pclk, clk's otherwise.
+proc scan_port_side {port outside apb_side} {
+    set register [scan_port_register $port]
+    if {$register ne ""} {
+        foreach clock [get_property $register clocks] {
+            if {[get_full_name $clock] eq "pclk"} { return $apb_side }
+        }
+    }
+    return $outside
+}
+
 if {$mode eq "shift"} {
-    set_input_delay  {*}$outside -max 4000 [get_ports test_scan_in[*]]
-    set_input_delay  {*}$outside -min 0    [get_ports test_scan_in[*]]
-    set_output_delay {*}$outside -max 4000 [get_ports test_scan_out[*]]
-    set_output_delay {*}$outside -min 0    [get_ports test_scan_out[*]]
+    foreach port [get_ports test_scan_in[*]] {
+        set side [scan_port_side $port $outside $apb_side]
+        set_input_delay  {*}$side -max 4000 $port
+        set_input_delay  {*}$side -min 0    $port
+    }
+    foreach port [get_ports test_scan_out[*]] {
+        set side [scan_port_side $port $outside $apb_side]
+        set_output_delay {*}$side -max 4000 $port
+        set_output_delay {*}$side -min 0    $port
+    }
 }
 
 # The flow times setup at the functional period, where the scan ports keep

@@ -21,7 +21,7 @@ ECO_RESULTS  := $(FLOW_WORK)/results/asap7/saumur_vbr/eco
 PLACED_ODB    := $(FLOW_RESULTS)/3_3_place_gp.odb
 SYNTH_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
 
-.PHONY: synth floorplan place place-gp cts global-route route base eco flow flow-clean power-sources floorplan-check floorplan-check-bad
+.PHONY: synth floorplan place place-gp cts global-route route base eco eco-run flow flow-clean power-sources floorplan-check floorplan-check-bad
 
 synth:
 	$(ORFS) synth
@@ -44,8 +44,22 @@ global-route:
 route:
 	$(ORFS) route
 
+# Each run keeps a stamp of its inputs' content (scripts/stamp.py): a
+# checkout whose inputs match the stamp keeps the run, whatever the files'
+# dates. A changed input runs the stock flow, which rebuilds by date.
+BASE_INPUTS := design.json $(wildcard rtl/*) $(wildcard constraints/*) \
+               flow/config.mk flow/flow.mk /opt/signoff/sdc.tcl \
+               $(filter-out flow/eco% flow/handoff%,$(wildcard flow/*.tcl)) \
+               flow/floorplan.py
+BASE_STAMP  := $(FLOW_RESULTS)/inputs.stamp
+ECO_INPUTS  := flow/eco.tcl flow/eco_clock.tcl flow/eco_hold.tcl $(BASE_STAMP)
+ECO_STAMP   := $(ECO_RESULTS)/inputs.stamp
+
 base:
-	$(ORFS)
+	@if test -f $(FLOW_RESULTS)/6_final.odb && \
+	    python3 scripts/stamp.py check $(BASE_STAMP) $(BASE_INPUTS); then :; else \
+	    rm -f $(BASE_STAMP) && $(ORFS) && \
+	    python3 scripts/stamp.py write $(BASE_STAMP) $(BASE_INPUTS); fi
 
 # ECO on the routed base run, as a variant of its own: repair with the
 # base run's extracted parasitics, route the touched nets, then the stock
@@ -53,7 +67,13 @@ base:
 ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(ORFS))
 
 eco: base
+	@if test -f $(ECO_RESULTS)/6_final.odb && \
+	    python3 scripts/stamp.py check $(ECO_STAMP) $(ECO_INPUTS); then :; else \
+	    $(MAKE) --no-print-directory eco-run; fi
+
+eco-run:
 	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_STAMP)
 	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_0_base.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_0_base.sdc
 	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_*
@@ -62,6 +82,7 @@ eco: base
 	test -f $(ECO_RESULTS)/5_route.odb
 	$(ORFS_ECO) do-finish
 	$(ORFS_ECO) do-gds
+	python3 scripts/stamp.py write $(ECO_STAMP) $(ECO_INPUTS)
 
 flow: eco
 
