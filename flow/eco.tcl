@@ -30,6 +30,33 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Flavour trims
+# ----------------------------------------------------------------------------
+# Sign-off holds clock pins to 60 ps at TT; the trims aim 3 ps under it.
+source $::env(SAUMUR_FLOW)/eco_hold.tcl
+source $::env(SAUMUR_FLOW)/eco_clock.tcl
+set tt_clock_limit 57
+set clock_left [eco_vt::clock_trim $tt_clock_limit]
+set setup_left [eco_vt::setup_trim $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
+set hold_left  [eco_vt::hold_trim $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_FLOOR)]
+
+# Sign-off's limit is 60 ps; a pin that the trims leave between 57 and 59
+# ps keeps the routing.
+set clock_over [lmap line $clock_left { if {[lindex $line 1] <= 59} continue; set line }]
+set worst_setup [eco_vt::worst max]
+set worst_hold  [eco_vt::worst min]
+utl::report [format "eco: %d flavour changes; %d clock pins over %d ps at TT, %d over 59 ps; setup %.2f ps, hold %.2f ps; %d setup and %d hold endpoints below zero" \
+    $eco_vt::swaps [llength $clock_left] $tt_clock_limit [llength $clock_over] $worst_setup $worst_hold $setup_left $hold_left]
+
+# With nothing left that needs a new cell, the routing stands as it is.
+if {![llength $clock_over] && $worst_setup >= $::env(ECO_SETUP_FLOOR) && $worst_hold >= 0} {
+    utl::report "eco: flavour changes only, no cell moved or added, the routing is kept"
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    file copy -force $::env(RESULTS_DIR)/5_0_base.sdc $::env(RESULTS_DIR)/5_route.sdc
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 remove_fillers
@@ -38,7 +65,6 @@ global_route -start_incremental
 # Clock nets whose loads see a slower edge than ECO_CLOCK_SLEW (ps, at the
 # slowest loaded corner) are split ahead of the timing repair, which then
 # sees their new arrivals.
-source $::env(SAUMUR_FLOW)/eco_clock.tcl
 eco_clock::split_slow_nets $::env(ECO_CLOCK_SLEW)
 
 unset_dont_use [get_lib_cells */HB*]
@@ -81,7 +107,6 @@ eco_legalise $block $placed
 
 # Hold endpoints that repair_timing leaves (RSZ-0064) get delay cells on
 # the input pin of the short path with the most setup slack.
-source $::env(SAUMUR_FLOW)/eco_hold.tcl
 set short [eco_hold::mend 200 $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_FLOOR)]
 eco_legalise $block $placed
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_hold.tcl  Delay cells on hold endpoints that repair leaves
+# eco_hold.tcl  Hold and setup mends on the routed block
 # ============================================================================
 # repair_timing puts hold buffers at the endpoint, where every path into the
 # flop shares them, and stops with RSZ-0064 when the slowest of those paths
@@ -124,4 +124,136 @@ proc eco_hold::mend {limit margin setup_floor {tries 4}} {
     }
     utl::report "eco: $mended delay cells placed, [llength $left] endpoints still short of hold"
     return $left
+}
+
+# ----------------------------------------------------------------------------
+# Flavour trims
+# ----------------------------------------------------------------------------
+# The R, L and SL flavours of an ASAP7 cell share one footprint and pin
+# layout, so a change of flavour needs no placement or routing: only the
+# GDS is written again. A routed block whose last misses close this way
+# skips the ECO's detailed route, which takes as long as the base run's.
+
+namespace eval eco_vt {
+    variable swaps 0
+    variable order {R L SL}
+}
+
+proc eco_vt::flavour {master} {
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} { return $flavour }
+    return ""
+}
+
+# A combinational cell or buffer in another flavour, or "" where none exists
+proc eco_vt::variant {master flavour} {
+    if {[regexp {^(SDF|DFF|DLL|DHL|ICG|TAP|FILL|DECAP)} $master]} { return "" }
+    if {![regsub {_ASAP7_75t_(R|L|SL)$} $master "_ASAP7_75t_$flavour" name]} { return "" }
+    if {$name eq $master || [get_lib_cells -quiet */$name] eq ""} { return "" }
+    return $name
+}
+
+proc eco_vt::swap {inst master} {
+    variable swaps
+    replace_cell $inst $master
+    incr swaps
+}
+
+# Worst slack over every path group, from the paths themselves: the
+# session's cached worst slack read -1149.7 ps after a change of flavour
+# where report_checks read +16.7 ps
+proc eco_vt::worst {side} {
+    set scene [expr {$side eq "max" ? "slow" : "fast"}]
+    set worst 1e30
+    foreach path_end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -endpoint_path_count 1] {
+        set slack [eco_vt::slack [[$path_end vertex] pin] $side]
+        if {$slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+proc eco_vt::slack {pin side} {
+    set slack [get_property $pin slack_$side]
+    if {$slack eq "" || $slack eq "INF"} { return 1e30 }
+    return $slack
+}
+
+# Cells on a path's data side, with the flavours that they may take
+proc eco_vt::path_cells {path_end} {
+    set found {}
+    foreach pin [[$path_end path] pins] {
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+        set inst [$pin instance]
+        set master [get_property $inst ref_name]
+        if {[eco_vt::flavour $master] eq ""} continue
+        lappend found [list $inst $pin $master]
+    }
+    return $found
+}
+
+# Setup: cells on each short path move one flavour faster while hold at
+# their output keeps hold_margin.
+proc eco_vt::setup_trim {margin hold_margin} {
+    variable order
+    set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 500 \
+                  -endpoint_path_count 1 -slack_max $margin]
+    set names [lmap path_end $ends { get_full_name [[$path_end vertex] pin] }]
+    foreach name $names {
+        set endpoint [get_pins $name]
+        for {set try 0} {$try < 12 && [eco_vt::slack $endpoint max] < $margin} {incr try} {
+            set path_end [lindex [find_timing_paths -path_delay max -scenes slow -to $endpoint] 0]
+            set done 0
+            foreach candidate [eco_vt::path_cells $path_end] {
+                lassign $candidate inst pin master
+                set index [lsearch -exact $order [eco_vt::flavour $master]]
+                if {$index >= 2} continue
+                set faster [eco_vt::variant $master [lindex $order [expr {$index + 1}]]]
+                if {$faster eq ""} continue
+                set before [eco_vt::slack $endpoint max]
+                set floor [expr {min($hold_margin, [eco_vt::slack $pin min])}]
+                eco_vt::swap $inst $faster
+                if {[eco_vt::slack $endpoint max] > $before && [eco_vt::slack $pin min] >= $floor} {
+                    set done 1
+                    break
+                }
+                eco_vt::swap $inst $master
+            }
+            if {!$done} break
+        }
+    }
+    return [llength [find_timing_paths -path_delay max -scenes slow -group_path_count 500 \
+                         -endpoint_path_count 1 -slack_max 0]]
+}
+
+# Hold: cells on each short path move one flavour slower while setup at
+# their output keeps setup_floor.
+proc eco_vt::hold_trim {margin setup_floor} {
+    variable order
+    set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 500 \
+                  -endpoint_path_count 1 -slack_max $margin]
+    set names [lmap path_end $ends { get_full_name [[$path_end vertex] pin] }]
+    foreach name $names {
+        set endpoint [get_pins $name]
+        for {set try 0} {$try < 12 && [eco_vt::slack $endpoint min] < $margin} {incr try} {
+            set path_end [lindex [find_timing_paths -path_delay min -scenes fast -to $endpoint] 0]
+            set done 0
+            foreach candidate [eco_vt::path_cells $path_end] {
+                lassign $candidate inst pin master
+                set index [lsearch -exact $order [eco_vt::flavour $master]]
+                if {$index <= 0} continue
+                set slower [eco_vt::variant $master [lindex $order [expr {$index - 1}]]]
+                if {$slower eq ""} continue
+                set before [eco_vt::slack $endpoint min]
+                set floor [expr {min($setup_floor, [eco_vt::slack $pin max])}]
+                eco_vt::swap $inst $slower
+                if {[eco_vt::slack $endpoint min] > $before && [eco_vt::slack $pin max] >= $floor} {
+                    set done 1
+                    break
+                }
+                eco_vt::swap $inst $master
+            }
+            if {!$done} break
+        }
+    }
+    return [llength [find_timing_paths -path_delay min -scenes fast -group_path_count 500 \
+                         -endpoint_path_count 1 -slack_max 0]]
 }
