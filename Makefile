@@ -48,7 +48,7 @@ ci: check place early
 # Sign-off
 # ----------------------------------------------------------------------------
 signoff: flow
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
 	$(MAKE) own-checks
 
 clean:
