@@ -257,3 +257,42 @@ proc eco_vt::hold_trim {margin setup_floor} {
     return [llength [find_timing_paths -path_delay min -scenes fast -group_path_count 500 \
                          -endpoint_path_count 1 -slack_max 0]]
 }
+
+# Hold endpoints still below zero after the data-side trim: the capture
+# clock's leaf buffer, then the buffer above it, takes the SL flavour, so
+# the capturing register is clocked earlier. A change is kept only if the
+# endpoint gains and setup everywhere stays at or above setup_floor; the
+# setup trim that follows mends what it costs on the leaf's other paths.
+proc eco_vt::hold_clock_trim {setup_floor} {
+    set ends [find_timing_paths -path_delay min -scenes fast -group_path_count 500 \
+                  -endpoint_path_count 1 -slack_max 0]
+    set names [lmap path_end $ends { get_full_name [[$path_end vertex] pin] }]
+    foreach name $names {
+        set endpoint [get_pins $name]
+        set register [get_cells -of_objects $endpoint]
+        set pin ""
+        foreach candidate [get_pins -of_objects $register -filter "direction == input"] {
+            if {[get_property $candidate is_register_clock]} { set pin $candidate }
+        }
+        if {$pin eq ""} continue
+        for {set level 0} {$level < 2 && [eco_vt::slack $endpoint min] < 0} {incr level} {
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {[llength $driver] != 1} break
+            set inst [get_cells -of_objects $driver]
+            set master [get_property $inst ref_name]
+            set faster [eco_vt::variant $master SL]
+            set pin [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+            if {$faster eq ""} continue
+            set before [eco_vt::slack $endpoint min]
+            eco_vt::swap $inst $faster
+            if {[eco_vt::slack $endpoint min] <= $before || [eco_vt::worst max] < $setup_floor} {
+                eco_vt::swap $inst $master
+            } else {
+                utl::report [format "eco: %s %s to %s for hold at %s (%.2f ps)" \
+                    [get_full_name $inst] $master $faster $name [eco_vt::slack $endpoint min]]
+            }
+        }
+    }
+    return [llength [find_timing_paths -path_delay min -scenes fast -group_path_count 500 \
+                         -endpoint_path_count 1 -slack_max 0]]
+}
