@@ -47,7 +47,9 @@ ci: check place early
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
+# The views under [[rebuilt]] are held to the ones built from the layout.
 signoff: flow
+	$(MAKE) handoff
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
 	$(MAKE) own-checks
 

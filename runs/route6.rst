@@ -4,9 +4,9 @@ Run route6: whole flow from a clean checkout, ECO
 
 Run ``route6`` is ``make signoff`` from a clean checkout of commit 5a7fec0,
 in an empty build folder: synthesis to the routed base run with the flow
-as committed, so that no stage of it comes from an earlier run. The ECO
-stage was then run from a clean checkout of a later commit, whose base
-inputs are the same, as section 4 explains.
+as committed, so that no stage of it comes from an earlier run. It was
+stopped after the base run, before that commit's ECO, which section 4
+replaces.
 
 1  Scan ports in shift
 ======================
@@ -62,6 +62,27 @@ global route       18 min       0 overflow; setup +20.07 ps; hold -14.78 ps agai
 
 The hold repair after the tree stopped at the port registers of
 ``u_shade`` as in run ``route5``; the cause stands open (README).
+
+Detailed routing took 2 h 11 min and ended with no violation (peak 34.5
+GB). The final report and a check at TT read:
+
+=====================================  ==========================================
+Figure (flow's view)                   route6 base
+=====================================  ==========================================
+Setup, SS                              +23.48 ps
+Hold, FF                               -13.45 ps at ``u_shade/shade_attr_address[7]``,
+                                       8 endpoints below zero, TNS -35.14 ps
+Slew, SS                               33 pins in ``u_ingest`` over the 320 ps
+                                       limit, worst 334.5 ps (``u_ingest/_06152_/B``)
+Register clock pin, TT                 71.2 ps at ``u_gather/attr_word[128]``
+Clock gate pin, TT                     72.2 ps at ``u_gather/u_gate/u_icg``
+=====================================  ==========================================
+
+Route6's base run differs from route5's, although both come from the
+same RTL and tree settings: route5 kept route4's synthesis and placement
+(flow of commit 9574aa6), and the constraints and floorplan scripts have
+changed since. Route5's base read +27.7 ps setup, +3.45 ps hold, no slew
+miss and 60.8 ps at its worst clock pin.
 
 4  ECO by threshold flavour
 ===========================
@@ -122,9 +143,56 @@ The session's cached worst slack read -1149.7 ps after the flavour
 changes, where ``report_checks`` read +16.7 ps on the same paths; the ECO
 takes its figures from the paths.
 
-5  Not run
-==========
+On route6's base run the trims, in the order hold, capture-clock hold,
+setup and hold again, made 12 flavour changes and read setup +10.35 ps
+and hold +0.77 ps, with no reroute. The attr_valid path to
+``u_shade/shade_attr_address[7]`` went from -13.45 ps to -3.75 ps by its
+own cells (``u_shade/_4690_`` SL to R, ``input68`` L to R) and to +0.77 ps
+once its capture leaf ``clkbuf_leaf_102_clk_regs`` and the buffer above
+it took the SL flavour:
 
-Sign-off run ``full4`` on route5's ECO database was stopped by the kernel
-for memory (exit 137) while route6's detailed route ran beside it; it
-reported nothing.
+.. code-block:: text
+
+   eco: clkbuf_leaf_102_clk_regs BUFx16f_ASAP7_75t_L to BUFx16f_ASAP7_75t_SL for hold at u_shade/shade_attr_address[7]$_SDFFE_PP0P_/D (-0.97 ps)
+   eco: clkbuf_4_9__f_clk_regs BUFx16f_ASAP7_75t_L to BUFx16f_ASAP7_75t_SL for hold at u_shade/shade_attr_address[7]$_SDFFE_PP0P_/D (0.77 ps)
+   eco: 12 flavour changes; 1 clock pins over 57 ps at TT, 1 over 59 ps; setup 10.35 ps, hold 0.77 ps; 0 setup and 0 hold endpoints below zero
+
+The clock pin of ``u_gather/attr_word[128]`` only fell from 71.2 to
+70.3 ps, and the slew misses need buffers, so route6's ECO must place
+cells and route again (about as long as the base run's detailed route).
+That ECO has not been run.
+
+5  Sign-off run full4
+====================
+
+Run ``full4`` judged route5's ECO database (run ``eco5``) whole, in all
+three modes, from a clean checkout of commit 81c257d, at 10 jobs in 37
+minutes, and recorded ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 766 s
+   PASS  gatesim      20 of 20 items passed, 1459 s
+   PASS  rtl          7 of 7 items passed, 1484 s
+   PASS  ir           2 of 2 items passed, 1966 s
+   PASS  drc          3 of 3 items passed, 2230 s
+   SIGNOFF PASS saumur_vbr: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+=================================  ==============  ==============
+Figure                             full3 (route5   full4 (eco5)
+                                   base)
+=================================  ==============  ==============
+Setup, func and bist, SS           +29.9 ps        +21.5 ps
+Setup, shift, SS                   -3.30 ns        +484 ps
+Hold, func and bist, FF            +3.9 ps         +6.2 ps
+Hold, shift, FF                    +11.9 ps        +11.9 ps
+Clock pin slew, TT                 60.8 ps         58.9 ps
+Clock skew                         not recorded    111 ps
+Static IR drop, VDD and VSS        2.25%, 2.00%    2.25%, 2.00%
+Power at full load                 155.0 mW        155.0 mW
+=================================  ==============  ==============
+
+Lock was not applicable because the checkout stood outside the project's
+folder; the release run compares it. The first start of ``full4``, at 4
+jobs beside route6's detailed route, was stopped by the kernel for memory
+(exit 137) and reported nothing.

@@ -68,6 +68,14 @@ route5     2413447  detail route +27.7     0           +3.45     0         0    
 full3      25bbeff  sign-off     +29.9     0           +3.9      none      0      90,656      whole run on route5's base run;
                                                                                               scan out 7 in shift fails,
                                                                                               clock slew 60.8 ps open
+eco5       81c257d  ECO          +16.7     0           +8.23     none      0      90,656      flavour trims on route5's base,
+                                                                                              4 changes, routing kept
+full4      81c257d  sign-off     +21.5     0           +6.2      none      0      90,656      whole run on eco5; SIGNOFF PASS
+route6     5a7fec0  clock tree   +23.5     0           -25.7     none      none   none        clean checkout; hold repair to
+                                                                                              +4.8% area (RSZ-0064)
+route6     5a7fec0  global route +20.07    0           -14.78    0         none   none        hold against the 25 ps margin
+route6     5a7fec0  detail route +23.48    0           -13.45    0         0      none        33 slew misses in u_ingest,
+                                                                                              clock pin 71.2 ps at TT
 =========  =======  ===========  ========  ==========  ========  ========  =====  ==========  =============================
 
 2  Records
@@ -81,4 +89,6 @@ The records of the runs that decided something are in this folder:
 and the whole sign-off run ``full1``) and ``route3.rst`` (register names,
 rail vias and clock edges, the runs ``rtlcheck``, ``rtl2`` and ``rtl3``,
 and the whole sign-off run ``full2``) and ``route5.rst`` (clock tree
-probes, SRAM clock buffers, hold repair and the setup lost in routing).
+probes, SRAM clock buffers, hold repair and the setup lost in routing)
+and ``route6.rst`` (scan ports in shift, content stamps, the whole flow
+from a clean checkout, the flavour ECO and sign-off run ``full4``).

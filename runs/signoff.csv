@@ -1,7 +1,15 @@
 name,figure,value
 saumur_vbr,bench_bist_cycles,2566
 saumur_vbr,bench_cycles,2605
+saumur_vbr,bench_full_load_attr_reads,1217
+saumur_vbr,bench_full_load_busy_cycles,989
+saumur_vbr,bench_full_load_cycles,1434
 saumur_vbr,bench_full_load_end_ns,7949
+saumur_vbr,bench_full_load_lane0_cycles,1296
+saumur_vbr,bench_full_load_lane1_cycles,1296
+saumur_vbr,bench_full_load_lanes_cycles,1286
+saumur_vbr,bench_full_load_pixel_words,1222
+saumur_vbr,bench_full_load_returns,1281
 saumur_vbr,bench_full_load_start_ns,6646
 saumur_vbr,bench_idle_end_ns,8841
 saumur_vbr,bench_idle_start_ns,6114
@@ -16,13 +24,13 @@ saumur_vbr,cell_area_um2,12764.5
 saumur_vbr,core_area_um2,44882.3
 saumur_vbr,die_area_um2,46770.7
 saumur_vbr,die_aspect,1.5
-saumur_vbr,excepted_endpoints,2988
+saumur_vbr,excepted_endpoints,2986
 saumur_vbr,exceptions,22
-saumur_vbr,hold_slack_ns,0.00387
+saumur_vbr,hold_slack_ns,0.006196
 saumur_vbr,max_delays_ns,0.909
 saumur_vbr,period_ns,0.909
-saumur_vbr,power_mw,155.043
-saumur_vbr,setup_slack_ns,-3.30051
+saumur_vbr,power_mw,155.047
+saumur_vbr,setup_slack_ns,0.021451
 saumur_vbr,synth_cells,80952
 saumur_vbr,timed_endpoints,78166
 saumur_vbr,wire_length_um,617184

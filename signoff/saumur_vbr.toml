@@ -113,3 +113,16 @@ scheme   = "qualified"
 from     = ["u_regs.response_data", "u_regs.response_error"]
 gated_by = ["u_regs.ack"]
 reason   = "APB response words, held while the acknowledge is up and taken after it is synchronized"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Written by make handoff from the routed database; make handoff-views
+# copies them into views/
+[[rebuilt]]
+committed = "views/saumur_vbr.lef"
+built     = "build/handoff/saumur_vbr.lef"
+
+[[rebuilt]]
+committed = "views/saumur_vbr_*.lib"
+built     = "build/handoff/saumur_vbr_*.lib"

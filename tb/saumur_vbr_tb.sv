@@ -2058,16 +2058,104 @@ module saumur_vbr_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  int march_words [MACROS];
+
+  // Design name of a macro, from the path its model reported
+  function automatic string macro_name(input int macro);
+    string path;
+    string name;
+    int    start;
+    path  = vbr_macro_count_pkg::paths[macro];
+    name  = "";
+    start = -1;
+    for (int index = 0; index + 4 < path.len(); index++) begin
+      if (path.substr(index, index + 4) == ".dut.") begin
+        start = index + 5;
+        break;
+      end
+    end
+    if (start < 0) begin
+      return "";
+    end
+    for (int index = start; index < path.len(); index++) begin
+      if (path[index] == "/") begin
+        name = {name, "."};
+      end
+      else if (path[index] != "\\" && path[index] != " ") begin
+        name = {name, path.substr(index, index)};
+      end
+    end
+
+    // The flattened gate-level netlist names each macro u_ and then its path.
+    if (name.len() > 4 && name.substr(0, 3) == "u_u_") begin
+      name = name.substr(2, name.len() - 1);
+    end
+    return name;
+  endfunction
+
+  // Words that saw the five writes and five reads of March C-
+  function automatic int words_marched(input int macro);
+    int marched = 0;
+    for (int address = 0; address < 256; address++) begin
+      if (vbr_macro_count_pkg::word_writes[macro][address] == 5 &&
+          vbr_macro_count_pkg::word_reads[macro][address] == 5) begin
+        marched++;
+      end
+    end
+    return marched;
+  endfunction
+
+  // Expected words, with one macro changed by +march_words=NAME:WORDS
+  task automatic march_words_load();
+    string setting;
+    string name;
+    int    colon;
+    bit    found;
+    march_words = MACRO_WORDS;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if (macro_name(macro) == "") begin
+        fail($sformatf("macro %0d has no instance name from path \"%s\"", macro,
+                       vbr_macro_count_pkg::paths[macro]));
+      end
+    end
+    if (!$value$plusargs("march_words=%s", setting)) begin
+      return;
+    end
+    colon = -1;
+    for (int index = 0; index < setting.len(); index++) begin
+      if (setting[index] == ":") begin
+        colon = index;
+      end
+    end
+    if (colon < 1 || colon == setting.len() - 1) begin
+      fail({"+march_words needs NAME:WORDS, not ", setting});
+    end
+    name  = setting.substr(0, colon - 1);
+    found = 1'b0;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if (macro_name(macro) == name) begin
+        march_words[macro] = setting.substr(colon + 1, setting.len() - 1).atoi();
+        found = 1'b1;
+      end
+    end
+    if (!found) begin
+      fail({"+march_words names no macro: ", name});
+    end
+  endtask
+
   task automatic bist_run(input bit by_pin, input int fault, input string what);
     logic [31:0] value;
+    logic [31:0] map;
     longint start;
     longint took;
     longint before_reads [MACROS];
     longint before_writes [MACROS];
+    int     marched;
     for (int macro = 0; macro < MACROS; macro++) begin
       before_reads[macro]  = vbr_macro_count_pkg::reads[macro];
       before_writes[macro] = vbr_macro_count_pkg::writes[macro];
     end
+    vbr_macro_count_pkg::clear_words();
     vbr_macro_count_pkg::fault_macro   = fault;
     vbr_macro_count_pkg::fault_address = 8'h2D;
     vbr_macro_count_pkg::fault_bit     = 37;
@@ -2120,7 +2208,25 @@ module saumur_vbr_tb;
     if (value[4:2] !== {1'b0, fault >= 0, 1'b1}) begin
       fail($sformatf("%s: STATUS %h after BIST", what, value));
     end
-    apb_expect(BIST_MAP, fault >= 0 ? 32'(1) << fault : 32'h0, {what, ": BIST_MAP"});
+    apb_read(BIST_MAP, map);
+    if (map !== (fault >= 0 ? 32'(1) << fault : 32'h0)) begin
+      fail($sformatf("%s: BIST_MAP: register %h reads %h, expected %h", what, BIST_MAP, map,
+                     fault >= 0 ? 32'(1) << fault : 32'h0));
+    end
+
+    // One line per macro
+    if (finished) begin
+      return;
+    end
+    for (int macro = 0; macro < MACROS; macro++) begin
+      marched = words_marched(macro);
+      if (marched != march_words[macro]) begin
+        fail($sformatf("%s: %s marched %0d of %0d words", what, macro_name(macro), marched, march_words[macro]));
+        return;
+      end
+      $display("check bist: %-22s %0d of %0d words marched, %s (%s)", macro_name(macro), marched,
+               march_words[macro], map[macro] ? "failed" : "passed", what);
+    end
     $display("check bist: %s in %0d cycles, test_bist_fail %b, every macro word marched", what, took, test_bist_fail);
   endtask
 
@@ -2128,6 +2234,7 @@ module saumur_vbr_tb;
     logic [31:0] value;
     bring_up("tables_small");
     start_case("bist", 0);
+    march_words_load();
 
     // Refused while enabled and while a tile is held
     apb_write(CTRL, 32'h1);

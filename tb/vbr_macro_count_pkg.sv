@@ -10,6 +10,11 @@ package vbr_macro_count_pkg;
   int unsigned writes [MACROS] = '{default: 0};
   int unsigned claims [MACROS] = '{default: 0};
 
+  // Accesses per word and instance paths, written by the macro models
+  int unsigned word_reads  [MACROS][256] = '{default: '{default: 0}};
+  int unsigned word_writes [MACROS][256] = '{default: '{default: 0}};
+  string       paths       [MACROS];
+
   // Stuck-at-1 read fault, set by the testbench
   int fault_macro   = -1;
   int fault_address = 0;
@@ -35,6 +40,17 @@ package vbr_macro_count_pkg;
       end
     end
     return -1;
+  endfunction
+
+  // per-word counts, cleared by loops: an aggregate clear expands to one
+  // assignment a word in Verilator's C++
+  function automatic void clear_words();
+    for (int macro = 0; macro < MACROS; macro++) begin
+      for (int word = 0; word < 256; word++) begin
+        word_reads[macro][word]  = 0;
+        word_writes[macro][word] = 0;
+      end
+    end
   endfunction
 
 endpackage

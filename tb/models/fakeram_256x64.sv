@@ -17,6 +17,7 @@ module fakeram_256x64 (
     id = vbr_macro_count_pkg::macro_id($sformatf("%m"));
     if (id >= 0) begin
       vbr_macro_count_pkg::claims[id] += 1;
+      vbr_macro_count_pkg::paths[id] = $sformatf("%m");
     end
   end
 
@@ -32,9 +33,11 @@ module fakeram_256x64 (
       end
       if (id >= 0 && we_in) begin
         vbr_macro_count_pkg::writes[id] <= vbr_macro_count_pkg::writes[id] + 1;
+        vbr_macro_count_pkg::word_writes[id][addr_in] <= vbr_macro_count_pkg::word_writes[id][addr_in] + 1;
       end
       if (id >= 0 && !we_in) begin
         vbr_macro_count_pkg::reads[id] <= vbr_macro_count_pkg::reads[id] + 1;
+        vbr_macro_count_pkg::word_reads[id][addr_in] <= vbr_macro_count_pkg::word_reads[id][addr_in] + 1;
       end
     end
     else begin
