@@ -161,8 +161,12 @@ each chain's inversion. In run route3 each chain held 1490 flip-flops, with
 with the same edges, because the shift constraints time no hold between
 the two clocks.
 
-The scan ports are timed against ``clk`` as below, from the same reference
-register as the interface budgets. The tester drives ``test_scan_in`` from
+Each scan port is timed against the clock of the register at its end of
+the chain, as below, from the same reference register as the interface
+budgets. In the signed-off layout (run eco5) chain 7 ends in the APB
+registers, so ``test_scan_out[7]`` is timed against ``pclk``, and every
+other scan port against ``clk``. Because both clocks share the tester's
+edges in shift, the tester timing is the same for all. The tester drives ``test_scan_in`` from
 0 to 4 ns after the ``clk`` edge and strobes ``test_scan_out`` 4 ns ahead of
 the next edge, so the output is valid 6 ns after the edge and held until
 the next one.

@@ -187,7 +187,7 @@ Setup, shift, SS                   -3.30 ns        +484 ps
 Hold, func and bist, FF            +3.9 ps         +6.2 ps
 Hold, shift, FF                    +11.9 ps        +11.9 ps
 Clock pin slew, TT                 60.8 ps         58.9 ps
-Clock skew                         not recorded    111 ps
+Clock skew                         111 ps          111 ps
 Static IR drop, VDD and VSS        2.25%, 2.00%    2.25%, 2.00%
 Power at full load                 155.0 mW        155.0 mW
 =================================  ==============  ==============

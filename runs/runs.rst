@@ -71,6 +71,8 @@ full3      25bbeff  sign-off     +29.9     0           +3.9      none      0    
 eco5       81c257d  ECO          +16.7     0           +8.23     none      0      90,656      flavour trims on route5's base,
                                                                                               4 changes, routing kept
 full4      81c257d  sign-off     +21.5     0           +6.2      none      0      90,656      whole run on eco5; SIGNOFF PASS
+release1   88f6d19  sign-off     +21.5     0           +6.2      none      0      90,656      release run on eco5; SIGNOFF PASS,
+                                                                                              lock, views and record compared
 route6     5a7fec0  clock tree   +23.5     0           -25.7     none      none   none        clean checkout; hold repair to
                                                                                               +4.8% area (RSZ-0064)
 route6     5a7fec0  global route +20.07    0           -14.78    0         none   none        hold against the 25 ps margin
@@ -91,4 +93,5 @@ rail vias and clock edges, the runs ``rtlcheck``, ``rtl2`` and ``rtl3``,
 and the whole sign-off run ``full2``) and ``route5.rst`` (clock tree
 probes, SRAM clock buffers, hold repair and the setup lost in routing)
 and ``route6.rst`` (scan ports in shift, content stamps, the whole flow
-from a clean checkout, the flavour ECO and sign-off run ``full4``).
+from a clean checkout, the flavour ECO and sign-off run ``full4``) and
+``release1.rst`` (the release run's memory BIST lines).

@@ -1,0 +1,60 @@
+========================================
+Release run release1: memory BIST record
+========================================
+
+Run ``release1`` is ``signoff run signoff/saumur_vbr.toml --release`` from
+a clean checkout of commit 88f6d19 on run ``eco5``, the database of
+sign-off run ``full4``. Its result is in the README. This record keeps the
+memory BIST lines of its gate simulation of the final netlist
+(``gatesim``, run ``test=bist`` with all inputs at one).
+
+1  BIST on the final netlist
+============================
+
+The bench runs BIST four times: by the ``test_bist_en`` pin, by an APB
+start with a stuck bit in ``u_gather/u_bank5``, by an APB start with a
+stuck bit in ``u_expand/u_map0``, and by a clean APB start. For each run
+it counts the words of each macro that saw the five writes and five reads
+of the march, and takes the outcome from the BIST result register. The
+lines of the pin-started run and of the last APB run are below, with the
+failing line of each stuck-bit run.
+
+.. code-block:: text
+
+   check bist: u_ingest.u_buf0.u_ram  64 of 64 words marched, passed (test_bist_en)
+   check bist: u_ingest.u_buf1.u_ram  64 of 64 words marched, passed (test_bist_en)
+   check bist: u_lane0.u_desc.u_ram   64 of 64 words marched, passed (test_bist_en)
+   check bist: u_lane1.u_desc.u_ram   64 of 64 words marched, passed (test_bist_en)
+   check bist: u_expand.u_map0.u_ram  256 of 256 words marched, passed (test_bist_en)
+   check bist: u_expand.u_map1.u_ram  256 of 256 words marched, passed (test_bist_en)
+   check bist: u_gather.u_bank0.u_ram 256 of 256 words marched, passed (test_bist_en)
+   check bist: u_gather.u_bank1.u_ram 256 of 256 words marched, passed (test_bist_en)
+   check bist: u_gather.u_bank2.u_ram 256 of 256 words marched, passed (test_bist_en)
+   check bist: u_gather.u_bank3.u_ram 256 of 256 words marched, passed (test_bist_en)
+   check bist: u_gather.u_bank4.u_ram 256 of 256 words marched, passed (test_bist_en)
+   check bist: u_gather.u_bank5.u_ram 256 of 256 words marched, passed (test_bist_en)
+   check bist: u_gather.u_bank6.u_ram 256 of 256 words marched, passed (test_bist_en)
+   check bist: u_gather.u_bank7.u_ram 256 of 256 words marched, passed (test_bist_en)
+   check bist: test_bist_en in 2566 cycles, test_bist_fail 0, every macro word marched
+   check bist: u_gather.u_bank5.u_ram 256 of 256 words marched, failed (APB start with a stuck bit in u_bank5)
+   check bist: u_expand.u_map0.u_ram  256 of 256 words marched, failed (APB start with a stuck bit in u_map0)
+   check bist: u_ingest.u_buf0.u_ram  64 of 64 words marched, passed (APB start)
+   check bist: u_ingest.u_buf1.u_ram  64 of 64 words marched, passed (APB start)
+   check bist: u_lane0.u_desc.u_ram   64 of 64 words marched, passed (APB start)
+   check bist: u_lane1.u_desc.u_ram   64 of 64 words marched, passed (APB start)
+   check bist: u_expand.u_map0.u_ram  256 of 256 words marched, passed (APB start)
+   check bist: u_expand.u_map1.u_ram  256 of 256 words marched, passed (APB start)
+   check bist: u_gather.u_bank0.u_ram 256 of 256 words marched, passed (APB start)
+   check bist: u_gather.u_bank1.u_ram 256 of 256 words marched, passed (APB start)
+   check bist: u_gather.u_bank2.u_ram 256 of 256 words marched, passed (APB start)
+   check bist: u_gather.u_bank3.u_ram 256 of 256 words marched, passed (APB start)
+   check bist: u_gather.u_bank4.u_ram 256 of 256 words marched, passed (APB start)
+   check bist: u_gather.u_bank5.u_ram 256 of 256 words marched, passed (APB start)
+   check bist: u_gather.u_bank6.u_ram 256 of 256 words marched, passed (APB start)
+   check bist: u_gather.u_bank7.u_ram 256 of 256 words marched, passed (APB start)
+   check bist: APB start in 2525 cycles, test_bist_fail 0, every macro word marched
+   BENCH PASS
+
+Every macro was marched in full in every run, and in each stuck-bit run
+only the macro with the fault was reported failing. The three seeded runs
+of the same test printed the same check lines.
