@@ -72,7 +72,7 @@ Each figure names the run that made it. `full4` is the sign-off run on run
 | Gate simulation, synthesized and final netlists, BIST run included | every run passes | 20 of 20 items pass | full4 | met |
 | Static IR drop at full load, bumps at 50 um | <= 2.4% per rail | VDD 2.25% (15.74 mV), VSS 2.00% (14.00 mV) | full4 | met |
 | Standard-cell power at full load | figure only | 155.0 mW, macros at the locked figures included (estimate); clock 17.7 mW | full4 | measured |
-| Idle and partial standard-cell power | <= 15% and <= 40% of full | 9.5% and 36.2% (47.8 mW full, clock 17.7 mW full and 2.65 mW idle) on route5's base; eco5 differs from it by four cell flavours | own script on route5 base | met there, not yet run on eco5 |
+| Idle and partial standard-cell power | <= 15% and <= 40% of full | 9.5% and 36.2% (47.8 mW full, clock 17.7 mW full and 2.65 mW idle) | own script on eco5 | met |
 | SLVT share | <= 28% of cells | 13.83% (12,536 of 90,656) | own script on eco5 | met |
 | Scan | eight chains, shift through every chain | 8 chains of 1489 or 1490 flops, 11 lockup latches, shifted on the routed netlist | own script on eco5 | met |
 | No unknown control output after reset | four-state simulation | passes | own script, RTL of ed4aada | met |
@@ -134,12 +134,12 @@ Open:
   an attribute read in 989 of its 1,434 cycles (`bench_full_load_busy_cycles`),
   so it is not full load in every cycle as the specification defines it.
 
-The project's own checks (`make own-checks`) ran on eco5's database:
+The project's own checks (`make own-checks`) pass on eco5's database:
 scan shift through the eight chains, the four-state reset simulation (on
-the RTL) and the SLVT share pass. The power ratios passed on route5's base
-database; on eco5 their run was still building its gate-level simulator
-when these figures were written, and so was `make power-reports`, so the
-power reports in `runs/power.rst` are still those of run route3. Each own
+the RTL), the power ratios and the SLVT share. `make power-reports` on
+eco5 had finished only its full-load analysis when these figures were
+written, so the power reports in `runs/power.rst` are still those of run
+route3. Each own
 check was seen to fail on its bad input (`make own-checks-bad`, on
 route2's ECO database; not run again since). The four-state simulation
 runs on copies of the macro models without their access counters, which
