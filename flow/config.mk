@@ -83,16 +83,22 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 12 -sink_cluster
                   -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+# Clock nets with a load over this slew (ps, estimated, slowest corner) are
+# split after the tree: route6's two pins over 55 ps estimated (98 and 76
+# ps) were its only clock pins over 55 ps routed at TT (71.2 and 72.2 ps).
+export CTS_CLOCK_SLEW         = 50
 # Run route1 lost 32 ps of setup and 16 ps of hold from the repair after
 # the tree to the extracted sign-off figures, so repair keeps that much.
 export HOLD_SLACK_MARGIN      = 25
 export SETUP_SLACK_MARGIN     = 20
 # Cloning a clock gate's driver made a second u_regs clock gate in route1.
 export SKIP_GATE_CLONING      = 1
-# Estimated wires fall short of routed ones: repair_design keeps 15% of
-# the slew and capacitance limits in hand (route1 passed two scan-out nets
-# at 334 ps against 320 ps).
-export SLEW_MARGIN            = 15
+# Estimated wires fall short of routed ones: repair_design keeps a share
+# of the slew and capacitance limits in hand. At 15%, route1 passed two
+# scan-out nets at 334 ps against 320 ps, and route6 a BUFx10 with 94
+# loads in u_ingest (net11372) that global route read under 272 ps and
+# detailed route at 321 ps; 25% keeps that net's 18% rise in hand.
+export SLEW_MARGIN            = 25
 export CAP_MARGIN             = 15
 
 # ----------------------------------------------------------------------------

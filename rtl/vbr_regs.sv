@@ -128,6 +128,7 @@ module vbr_regs #(
   apb_state_t apb_state;
   logic       select_q;
   logic       enable_q;
+  logic       clk_in_reset_q;
   logic       setup_seen;
   logic       waiting;
   logic       request_raise;
@@ -137,14 +138,17 @@ module vbr_regs #(
 
   // control capture
   always_ff @(posedge pclk) begin
-    select_q <= apb_psel;
-    enable_q <= apb_penable;
+    select_q       <= apb_psel;
+    enable_q       <= apb_penable;
+    clk_in_reset_q <= clk_in_reset;
   end
 
+  // The registered controls show an access one edge after its setup edge,
+  // so refusal also looks at the reset view of the setup cycle.
   assign setup_seen    = select_q & ~enable_q;
   assign waiting       = (apb_state == APB_IDLE && setup_seen) || apb_state == APB_WAIT;
   assign request_raise = waiting & ~clk_in_reset & ~ack_sync;
-  assign refuse_now    = (waiting || apb_state == APB_REQUEST) && clk_in_reset;
+  assign refuse_now    = (waiting || apb_state == APB_REQUEST) && (clk_in_reset || clk_in_reset_q);
   assign response_take = apb_state == APB_REQUEST && ack_sync && !clk_in_reset;
 
   // Inputs are registered, so an access is seen in its first access cycle
