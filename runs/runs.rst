@@ -78,6 +78,12 @@ route6     5a7fec0  clock tree   +23.5     0           -25.7     none      none 
 route6     5a7fec0  global route +20.07    0           -14.78    0         none   none        hold against the 25 ps margin
 route6     5a7fec0  detail route +23.48    0           -13.45    0         0      none        33 slew misses in u_ingest,
                                                                                               clock pin 71.2 ps at TT
+probe7     45a4300  global route +20.34    0           -4.06     0         none   none        route6's placement, tree step
+                                                                                              of 45a4300; 4 threads
+route7     45a4300  clock tree   +19.7     none        none      none      none   none        clean checkout; 15 clock nets
+                                                                                              split, 299 delay cells after
+                                                                                              the hold repair
+route7     45a4300  global route +20.05    0           +17.68    0         none   none        230 hold endpoints, 3 buffers
 =========  =======  ===========  ========  ==========  ========  ========  =====  ==========  =============================
 
 2  Records
@@ -94,4 +100,6 @@ and the whole sign-off run ``full2``) and ``route5.rst`` (clock tree
 probes, SRAM clock buffers, hold repair and the setup lost in routing)
 and ``route6.rst`` (scan ports in shift, content stamps, the whole flow
 from a clean checkout, the flavour ECO and sign-off run ``full4``) and
-``release1.rst`` (the release run's memory BIST lines).
+``release1.rst`` (the release run's memory BIST lines) and ``route7.rst``
+(the reset sweep fix, the tree step's clock splits and delay cells, the
+hold cells of the scan chains, and the whole run from a clean checkout).

@@ -24,9 +24,11 @@ import gate_netlist as gn
 # ----------------------------------------------------------------------------
 # Loads and limits
 # ----------------------------------------------------------------------------
-# load: bench run, FIGURE that opens the window, FIGURE that closes it
+# load: bench run, FIGURE that opens the window, FIGURE that closes it.
+# Full load is the workload run's longest stretch with both lanes busy, a
+# return and an attribute read in every cycle, as sign-off's [power] window.
 LOADS = [
-    ("full",    "workload", "full_load_start_ns", "full_load_end_ns"),
+    ("full",    "workload", "full_load_busy_start_ns", "full_load_busy_end_ns"),
     ("partial", "partial",  "partial_start_ns",   "partial_end_ns"),
     ("idle",    "idle",     "idle_start_ns",      "idle_end_ns"),
 ]

@@ -32,11 +32,13 @@ model = ["tb/models/fakeram_256x64.sv"]
 # ----------------------------------------------------------------------------
 # Power window
 # ----------------------------------------------------------------------------
-# Full load of the workload run, between the figures that it prints; the
-# bump feed points are generated into the second included file.
+# Full load as the requirements define it, both lanes busy with a return
+# and an attribute read in every cycle: the workload run's longest such
+# stretch, between the figures that it prints. The bump feed points are
+# generated into the second included file.
 [power]
-from_ns = "full_load_start_ns"
-to_ns   = "full_load_end_ns"
+from_ns = "full_load_busy_start_ns"
+to_ns   = "full_load_busy_end_ns"
 
 # ----------------------------------------------------------------------------
 # Timing modes

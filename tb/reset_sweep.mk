@@ -1,5 +1,5 @@
 # ============================================================================
-# reset_sweep.mk  Reset sweep run and its bad reference case
+# reset_sweep.mk  Reset sweep run, and bad cases of bench checks
 # ============================================================================
 
 SWEEP_WORK  := $(CURDIR)/build/own/reset_sweep
@@ -8,7 +8,7 @@ SWEEP_RTL   := $(shell python3 -c "import json; print(' '.join(json.load(open('d
 SWEEP_FILES := tb/vbr_macro_count_pkg.sv tb/models/fakeram7_64x256.sv tb/models/fakeram_256x64.sv \
                tb/models/ICGx1_ASAP7_75t_R.sv $(SWEEP_RTL) tb/saumur_vbr_tb.sv
 
-.PHONY: reset-sweep reset-sweep-bad
+.PHONY: reset-sweep reset-sweep-bad full-load-bad
 
 $(SWEEP_BENCH): $(SWEEP_FILES)
 	mkdir -p $(SWEEP_WORK)
@@ -27,3 +27,10 @@ reset-sweep-bad: $(SWEEP_BENCH)
 	$(SWEEP_BENCH) +test=reset_sweep +period_ns=0.909 +regs=reset_sweep_bad > $(SWEEP_WORK)/reset_sweep_bad.log 2>&1
 	grep -q '^BENCH FAIL reset_sweep' $(SWEEP_WORK)/reset_sweep_bad.log
 	grep -q '^MISS register value: .*: 00c reads' $(SWEEP_WORK)/reset_sweep_bad.log
+
+# The workload run's longest stretch of full load is 199 cycles; asking for
+# 200 must fail the stretch check.
+full-load-bad: $(SWEEP_BENCH)
+	$(SWEEP_BENCH) +test=workload +period_ns=0.909 +full_load_min_cycles=200 > $(SWEEP_WORK)/full_load_bad.log 2>&1
+	grep -q '^BENCH FAIL workload: full load: the longest stretch with all four busy is 199 cycles, under 200' \
+	    $(SWEEP_WORK)/full_load_bad.log

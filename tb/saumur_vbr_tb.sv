@@ -1217,6 +1217,12 @@ module saumur_vbr_tb;
     longint words    = 0;
     longint all_four = 0;
     int     periods  = end_tile - first_tile;
+    // longest stretch with both lanes busy, a return and an attribute read
+    // in every cycle: the requirements' full load, cycle by cycle
+    int     run_first = -1;
+    int     busy_first = 0;
+    int     busy_cycles = 0;
+    int     busy_min = 128;
     for (int index = 0; index < ACTIVITY_CYCLES && index < cycle; index++) begin
       if (activity_ns[index] >= real'(from_ns) && activity_ns[index] < real'(to_ns)) begin
         window++;
@@ -1227,6 +1233,15 @@ module saumur_vbr_tb;
         reads    += activity[index][3];
         words    += activity[index][4];
         all_four += &activity[index][3:0];
+        if (&activity[index][3:0]) begin
+          if (run_first < 0) run_first = index;
+          if (index - run_first + 1 > busy_cycles) begin
+            busy_first  = run_first;
+            busy_cycles = index - run_first + 1;
+          end
+        end else begin
+          run_first = -1;
+        end
       end
     end
     for (int tile = first_tile; tile < end_tile; tile++) begin
@@ -1249,6 +1264,11 @@ module saumur_vbr_tb;
     $display("FIGURE full_load_attr_reads %0d", reads);
     $display("FIGURE full_load_pixel_words %0d", words);
     $display("FIGURE full_load_busy_cycles %0d", all_four);
+    // the stretch's ends in whole ns, inside its first and last cycles
+    $display("FIGURE full_load_busy_run_cycles %0d", busy_cycles);
+    $display("FIGURE full_load_busy_start_ns %0d", longint'($ceil(activity_ns[busy_first])));
+    $display("FIGURE full_load_busy_end_ns %0d",
+             longint'($floor(activity_ns[busy_first + busy_cycles - 1] + clk_period_ns)));
     if (ca_random || sh_ready_percent != 100 || sh_read_percent != 100 || !sh_release_now || ts_gap_percent != 0) begin
       fail("full load: the agents are not at full rate");
     end
@@ -1266,8 +1286,19 @@ module saumur_vbr_tb;
     if (reads < words - periods - 1) begin
       fail($sformatf("full load: %0d attribute reads with %0d pixel words", reads, words));
     end
+    // power is taken over the stretch, which must span a fair share of a
+    // tile period (the spec's period is about 290 cycles, of which about
+    // 256 have both lanes busy)
+    void'($value$plusargs("full_load_min_cycles=%d", busy_min));
+    if (busy_cycles < busy_min) begin
+      fail($sformatf("full load: the longest stretch with all four busy is %0d cycles, under %0d", busy_cycles,
+                     busy_min));
+    end
     $display("check workload: full-load window of %0d cycles, %0d tile periods, both lanes %0d, returns %0d, reads %0d, all four %0d",
              window, periods, lanes, returns, reads, all_four);
+    $display("check workload: full load in every cycle from %0d to %0d ns, %0d cycles", 
+             longint'($ceil(activity_ns[busy_first])),
+             longint'($floor(activity_ns[busy_first + busy_cycles - 1] + clk_period_ns)), busy_cycles);
   endtask
 
   // ==========================================================================
