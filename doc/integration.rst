@@ -154,8 +154,9 @@ eight chains shift from ``test_scan_in[7:0]`` to ``test_scan_out[7:0]`` at
 10 ns. Both pins are held high for the whole shift. Every flip-flop is on a
 chain, the ``pclk`` registers included, and the chains invert because every
 scan flip-flop has only an inverted output. The test patterns must expect
-each chain's inversion. In run route3 each chain held 1490 flip-flops, with
-11 lockup latches where a chain passes from one clock branch to the next.
+each chain's inversion. In run route7 each chain holds 1489 or 1490
+flip-flops, with 11 lockup latches in all where a chain passes from one
+clock branch to the next.
 
 ``pclk`` must be driven in shift mode by the same tester clock as ``clk``,
 with the same edges, because the shift constraints time no hold between
@@ -163,7 +164,7 @@ the two clocks.
 
 Each scan port is timed against the clock of the register at its end of
 the chain, as below, from the same reference register as the interface
-budgets. In the signed-off layout (run eco5) chain 7 ends in the APB
+budgets. In the signed-off layout (run route7) chain 7 ends in the APB
 registers, so ``test_scan_out[7]`` is timed against ``pclk``, and every
 other scan port against ``clk``. Because both clocks share the tester's
 edges in shift, the tester timing is the same for all. The tester drives ``test_scan_in`` from

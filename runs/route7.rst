@@ -118,8 +118,43 @@ synthesis          6 min        80,667 cells
 floorplan, place   15 min
 clock tree         13 min       hold repair to +4.8% area, 299 delay cells after
 global route       14 min       0 overflow; setup +20.05 ps; hold +17.68 ps
-detailed route     TBD
+detailed route     2 h 5 min    26,654 violations after the first pass, 0 after
+                                the eighth; peak 35.7 GB
+final report       13 min       extraction, per-corner SPEF
 =================  ===========  ===============================================
+
+The ECO stage read the routed base run with its extracted parasitics:
+
+.. code-block:: text
+
+   eco: before
+   worst slack max 10.68
+   worst slack min 15.78
+   tns max 0.00
+   tns min 0.00
+   eco: 0 register, latch and macro clock pins over 57 ps at TT, round 0
+   eco: 0 flavour changes; 0 clock pins over 57 ps at TT, 0 over 59 ps; setup 10.68 ps, hold 15.78 ps; 0 setup and 0 hold endpoints below zero
+   eco: flavour changes only, no cell moved or added, the routing is kept
+
+No slew, capacitance or fanout limit was broken. The ECO changed nothing,
+so the signed-off database is the base run's routing as it stands.
+
+=====================================  ============  ============
+Figure (flow's view)                   route6 base   route7 base
+=====================================  ============  ============
+Setup, SS                              +23.48 ps     +10.68 ps
+Hold, FF                               -13.45 ps     +15.78 ps
+Slew misses, SS                        33            0
+Worst register clock pin, TT           71.2 ps       41.6 ps
+Worst clock gate pin, TT               72.2 ps       45.2 ps
+``u_gather/u_gate/u_icg`` CLK, TT      72.2 ps       31.3 ps
+=====================================  ============  ============
+
+The clock pins at TT were read on the routed database with the typical
+Liberty and the extracted SPEF, in a session of their own (worst register
+pin ``u_lane1/local_p5[19]``, worst gate pin ``u_base/u_gate/u_icg``).
+Setup lost 9.4 ps from global route (+20.05 ps) to the routed figure; the
+sign-off figures are in section 5.
 
 4  Full-load window
 ===================
@@ -154,3 +189,81 @@ Drop, VSS           2.00%                  2.03% (14.2 mV)
 ==================  =====================  =====================
 
 Both rails stay under the 2.4% limit at full load.
+
+5  Sign-off run full5
+=====================
+
+Run ``full5`` is ``make signoff THREADS=12`` in the checkout of route7,
+moved on from 45a4300 to commit cc8d851 (which adds route7's hand-off
+views) by a fast-forward with no local change. Both stages were kept by
+their stamps, the views were built again, and the sign-off run judged the
+routed GDS whole:
+
+.. code-block:: text
+
+   stamp: inputs of .../base/inputs.stamp unchanged, the stage is kept
+   stamp: inputs of .../eco/inputs.stamp unchanged, the stage is kept
+   PASS  rebuilt      3 of 3 items passed, 2 s
+   PASS  slack        54 of 54 items passed, 757 s
+   PASS  rtl          7 of 7 items passed, 1623 s
+   PASS  ir           2 of 2 items passed, 1690 s
+   PASS  clocks       24 of 24 items passed, 1762 s
+   PASS  drc          3 of 3 items passed, 1974 s
+   PASS  gatesim      22 of 22 items passed, 2141 s
+   SIGNOFF PASS saumur_vbr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+==============================  ============  ============
+Figure (sign-off)               full4 (eco5)  full5
+==============================  ============  ============
+Setup, SS, func and bist        +21.5 ps      +10.68 ps
+Hold, FF, func and bist         +6.2 ps       +15.78 ps
+Hold, FF, shift                 +11.9 ps      +15.78 ps
+Setup, SS, shift                +484 ps       +482 ps
+Clock pin slew, TT              58.9 ps       41.6 ps
+Clock skew                      111 ps        99 ps
+Port skew                       39 ps         35 ps
+Drop at full load, VDD / VSS    2.25 / 2.00%  2.27 / 1.81%
+Power (whole / stretch window)  155.0 mW      160.2 mW
+Utilization after routing       58.34%        58.39%
+Placed cells                    90,656        90,947
+==============================  ============  ============
+
+The ``rtl`` check notes that 39 of 37,975 compare points rest on 20,000
+random cycles rather than on a proof (38 in ``full4``). The drop and power
+of ``full5`` are over the stretch of full load in every cycle (section 4),
+those of ``full4`` over the whole workload window. The own checks that
+``make signoff`` runs after the sign-off run passed scan shift (eight
+chains of 1489 or 1490 flops, 11 lockup latches) and the four-state
+simulation.
+
+``make own-checks-bad`` on route7's database (``OWN_RESULTS`` set to it)
+failed each bad case as it must, and the target passed:
+
+.. code-block:: text
+
+   scan_bad: u_base/base_table\[0\]\[17\]$_DFFE_PP_ now skips u_base/base_table\[22\]\[13\]$_DFFE_PP_
+     chain 2: simulated 1488 flops, inversion 0; database 1489, inversion 1
+   SCAN FAIL
+     pix_last        unknown in 4042 samples, first at 40.905 ns
+   XPROP FAIL
+   POWER FAIL: .../build/own/missing.spef not found
+   SLVT share   60.00%, limit 28%
+   VT FAIL
+
+6  Release run release2
+=======================
+
+Run ``release2`` is ``signoff run signoff/saumur_vbr.toml --release -j 10``
+from a clean checkout of commit 6402ccf (which adds ``full5``'s record),
+with its build folder linked to route7's. It judged the same database and
+compared the lock, the committed views and the record:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      3 of 3 items passed, 1 s
+   PASS  record       42 of 42 items passed, 0 s
+   SIGNOFF PASS saumur_vbr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its BIST and reset sweep lines are in ``release2.rst``; its drop map is
+``doc/images/saumur_vbr_ir.png``.

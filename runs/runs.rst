@@ -84,6 +84,13 @@ route7     45a4300  clock tree   +19.7     none        none      none      none 
                                                                                               split, 299 delay cells after
                                                                                               the hold repair
 route7     45a4300  global route +20.05    0           +17.68    0         none   none        230 hold endpoints, 3 buffers
+route7     45a4300  detail route +10.68    0           +15.78    0         0      90,947      base run; ECO kept the routing
+                                                                                              with no change
+full5      cc8d851  sign-off     +10.68    0           +15.78    none      0      90,947      make signoff on route7;
+                                                                                              SIGNOFF PASS
+release2   6402ccf  sign-off     +10.68    0           +15.78    none      0      90,947      release run on route7; SIGNOFF
+                                                                                              PASS, lock, views and record
+                                                                                              compared
 =========  =======  ===========  ========  ==========  ========  ========  =====  ==========  =============================
 
 2  Records
@@ -100,6 +107,7 @@ and the whole sign-off run ``full2``) and ``route5.rst`` (clock tree
 probes, SRAM clock buffers, hold repair and the setup lost in routing)
 and ``route6.rst`` (scan ports in shift, content stamps, the whole flow
 from a clean checkout, the flavour ECO and sign-off run ``full4``) and
-``release1.rst`` (the release run's memory BIST lines) and ``route7.rst``
+``release1.rst`` and ``release2.rst`` (the release runs' memory BIST
+lines) and ``route7.rst``
 (the reset sweep fix, the tree step's clock splits and delay cells, the
 hold cells of the scan chains, and the whole run from a clean checkout).

@@ -8,82 +8,86 @@ writes one ordinal per pixel into a pixel map, and gathers a 64-byte
 attribute record per ordinal from the attribute cache for the shader. It is
 one flat level, `saumur_vbr`, in ASAP7 at 1.1 GHz, with 14 SRAM macros.
 
-![Routed placement of run eco5](doc/images/saumur_vbr_routed.png)
+![Routed placement of run route7](doc/images/saumur_vbr_routed.png)
 
-The picture is the signed-off database, run `eco5` (route5's base run
-with the ECO of commit 81c257d): macros in dark grey, cells coloured by
-unit (ingest orange, base light blue, ordinal green, lane 0 yellow, lane
-1 red, expand pink, gather blue, shade purple, registers grey).
+The picture is the signed-off database, run `route7` (its ECO stage
+changed nothing): macros in dark grey, cells coloured by unit (ingest
+orange, base light blue, ordinal green, lane 0 yellow, lane 1 red, expand
+pink, gather blue, shade purple, registers grey).
 `doc/images/saumur_vbr_placed.png` is run `ci2` at global placement, and
 `doc/images/saumur_vbr_ir.png` is the static drop at full load from
-sign-off run `full4` (VDD left, VSS right, white none, red the worst pin),
+release run `release2` (VDD left, VSS right, white none, red the worst pin),
 drawn by `scripts/ir_picture.py` (`make ir-picture`).
 
-**Status: signed off, release 1.0.** Sign-off run `full4` judged the
-routed GDS of run `eco5` whole, in all three modes, from a clean checkout
-of commit 81c257d, and gave SIGNOFF PASS (27 checks pass; lock, frozen,
-antenna, rebuilt, levels, faults and record not applicable there). Its
-figures are in `runs/signoff.csv` and in the table below. The release run
-`release1` on the same database, at commit 88f6d19, also passed, with the
-lock, the committed views and the record compared (Release 1.0).
+**Status: signed off from one `make signoff` on a clean checkout.**
+`make signoff` in a clean checkout of commit cc8d851 (sign-off run
+`full5`) kept the base run and the ECO of run `route7` by their input
+stamps, built the hand-off views, judged the routed GDS whole in all three
+modes and gave SIGNOFF PASS (29 checks pass; frozen, antenna, levels,
+faults and record not applicable there). Run `route7` is `make flow` from
+a clean checkout of commit 45a4300 in an empty build folder: synthesis to
+GDS with the flow as committed, and its ECO stage changed nothing. The
+checkout of `full5` is that of `route7`, moved on to cc8d851 by a
+fast-forward with no local change, since the ECO's stamp names the base
+run's stamp by its path. The figures are in `runs/signoff.csv` and in the
+table below; the record is `runs/route7.rst`.
 
-The signed-off layout was not made by one command from a clean checkout.
-Run `route5`'s base run took the synthesis and placement of run `route4`
-(flow of commit 9574aa6) and the tree onward from the flow of commit
-2413447; the ECO (`eco5`) is that of commit 81c257d, which changed only
-threshold flavours. `make signoff` from a clean checkout of commit 5a7fec0
-(run `route6`) rebuilt everything with the flow as committed, and its base
-run came out worse than route5's: hold -13.45 ps at FF, 33 slew misses in
-`u_ingest` and a register clock pin at 71.2 ps at TT. Its ECO needs new
-cells and a reroute and has not been run, so a PASS from one `make
-signoff` on a clean checkout is still open (`runs/route6.rst`).
+The release run `release2`, `signoff run signoff/saumur_vbr.toml
+--release` from a clean checkout of commit 6402ccf on the same database,
+also passed, with the lock, the committed views and the record compared
+(Release 1.1).
 
 ## RTL freeze
 
-The RTL is frozen at commit ed4aada. After freeze an RTL change needs a
-reason from a report, a review or a failing test. The outline is fixed in
-the flow (`flow/floorplan.py`) and held by `scripts/check_floorplan.py`.
+The RTL was frozen at commit ed4aada. After freeze an RTL change needs a
+reason from a report, a review or a failing test. One change followed, at
+commit 45a4300, for the failing reset sweep: `u_regs` keeps the reset view
+of an access's setup cycle in one more register and refuses the access on
+either view (`runs/route7.rst`, section 1). The outline is fixed in the
+flow (`flow/floorplan.py`) and held by `scripts/check_floorplan.py`.
 
 | Figure | Value |
 |---|---|
 | Die | 264.87 x 176.58 um (3:2), 46,771 um2 |
-| Standard cells | 90,656 (taps, fill, decap and macros left out) |
+| Standard cells | 90,947 placed (run `route7`; taps, fill, decap and macros left out) |
 | Macros | 14, 13,247 um2 |
-| Utilization at placement | 54.53% (run `route5`), 54.54% (CI at commit 2413447) |
-| Utilization after routing | 58.34% (cells, taps and macros over the core) |
+| Utilization at the floorplan | 54.5% estimated (run `route7`) |
+| Utilization after routing | 58.39% (cells, taps and macros over the core, `full5`) |
 
 ## Targets and results
 
-Each figure names the run that made it. `full4` is the sign-off run on run
-`eco5`, at commit 81c257d.
+Each figure names the run that made it. `full5` is the sign-off run of
+`make signoff` on run `route7`, at commit cc8d851.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | +21.5 ps, func and bist | full4 | met |
-| Hold at FF | >= 0 | +6.2 ps, func and bist; +11.9 ps in shift | full4 | met |
-| Scan ports in shift, tester timing 0 to 4 ns | slack >= 0 | shift setup +484 ps; each scan port timed against the clock of its chain's end register | full4 | met |
-| Slew, capacitance, port buffers | Liberty's and the SDC's | met | full4 | met |
-| Clocks: propagated tree, edges, port registers | sign-off `clocks` | 58.9 ps worst clock pin slew at TT; skew 111 ps; port skew 39 ps | full4 | met |
-| Routing on M2 to M7, no marker, open or short | 0 | no marker, open or short | full4 | met |
-| DRC (the flow's KLayout deck) | no new class of marker | 0 violations; 83,993 markers in rules that stock blocks also break are not judged | full4 | met |
-| LVS (metal traced to every pin) | clean | clean | full4 | met |
-| Equivalence, final against synthesized netlist | proved | proved | full4 | met |
-| Final netlist against the RTL (`rtl` check) | every register and macro input | passes | full4 | met |
-| Gate simulation, synthesized and final netlists, BIST run included | every run passes | 20 of 20 items pass | full4 | met |
-| Static IR drop at full load, bumps at 50 um | <= 2.4% per rail | VDD 2.25% (15.74 mV), VSS 2.00% (14.00 mV) | full4 | met |
-| Standard-cell power at full load | figure only | 155.0 mW, macros at the locked figures included (estimate); clock 17.7 mW | full4 | measured |
-| Idle and partial standard-cell power | <= 15% and <= 40% of full | 9.5% and 36.2% (47.8 mW full, clock 17.7 mW full and 2.65 mW idle) | own script on eco5 | met |
-| SLVT share | <= 28% of cells | 13.83% (12,536 of 90,656) | own script on eco5 | met |
-| Scan | eight chains, shift through every chain | 8 chains of 1489 or 1490 flops, 11 lockup latches, shifted on the routed netlist | own script on eco5 | met |
-| No unknown control output after reset | four-state simulation | passes | own script, RTL of ed4aada | met |
-| Runs per kcycle in a tile | >= 2000 | 2467 | full4 | met |
-| Pixels per kcycle in a tile | >= 8000 | 9869 | full4 | met |
-| Returns per kcycle in a tile | >= 1000 | 1000 | full4 | met |
-| Sustained tile period | <= 300 cycles | 287 | full4 | met |
-| Coverage, lines and branches | >= 90% | 99.6% and 99.5% | full4 | met |
-| Mutants caught | 26 of 30, 14 of 20 | 100% | full4 | met |
-| Outline | 3:2, <= 46,800 um2 | 264.87 x 176.58 um, 46,771 um2, 1.500 | full4 | met |
-| Cells | about 50,000 (ceiling 100,000) | 80,952 synthesized, 90,656 routed; the plan is corrected in the specification, section 11.5 | full4 | over plan, under ceiling |
+| Core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | +10.68 ps, func and bist (+118 ps at TT) | full5 | met |
+| Hold at FF | >= 0 | +15.8 ps, func and bist; +15.8 ps in shift | full5 | met |
+| Scan ports in shift, tester timing 0 to 4 ns | slack >= 0 | shift setup +482 ps; each scan port timed against the clock of its chain's end register | full5 | met |
+| Slew, capacitance, port buffers | Liberty's and the SDC's | met | full5 | met |
+| Clocks: propagated tree, edges, port registers | sign-off `clocks` | 41.6 ps worst clock pin slew at TT; skew 99 ps; port skew 35 ps | full5 | met |
+| Routing on M2 to M7, no marker, open or short | 0 | no marker, open or short | full5 | met |
+| DRC (the flow's KLayout deck) | no new class of marker | 0 violations; 85,387 markers in 17 rules that stock blocks also break are not judged | full5 | met |
+| LVS (metal traced to every pin) | clean | clean | full5 | met |
+| Equivalence, final against synthesized netlist | proved | proved, with the scan enable and test mode at 0 | full5 | met |
+| Final netlist against the RTL (`rtl` check) | every register and macro input | passes; 39 of 37,975 compare points rest on 20,000 random cycles, not on a proof | full5 | met, see Open |
+| Gate simulation, synthesized and final netlists, BIST run and reset sweep included | every run passes | 22 of 22 items pass, each from three random starts and all ones | full5 | met |
+| Static IR drop at full load, bumps at 50 um | <= 2.4% per rail | VDD 2.27% (15.90 mV), VSS 1.81% (12.7 mV) | full5 | met |
+| Power at full load | figure only | 160.2 mW, macros at the locked figures included (estimate); clock 18.6 mW | full5 | measured |
+| Idle and partial standard-cell power | <= 15% and <= 40% of full | 8.6% and 33.3% (51.8 mW full, clock 18.5 mW full and 2.58 mW idle; `make power-reports`) | own script on route7 | met |
+| SLVT share | <= 28% of cells | 14.17% (12,891 of 90,947) | own script on route7 | met |
+| Scan | eight chains, shift through every chain | 8 chains of 1489 or 1490 flops, 11 lockup latches, shifted on the routed netlist | own script on route7 | met |
+| No unknown control output after reset | four-state simulation | passes | own script, RTL of cc8d851 | met |
+| Reset sweep, `presetn` and `rst_n` over a whole APB handshake | no miss | 227 points, 0 misses (RTL and both netlists) | full5 | met |
+| Runs per kcycle in a tile | >= 2000 | 2467 | full5 | met |
+| Pixels per kcycle in a tile | >= 8000 | 9869 | full5 | met |
+| Returns per kcycle in a tile | >= 1000 | 1000 | full5 | met |
+| Sustained tile period | <= 300 cycles | 287 | full5 | met |
+| Full load in every cycle (both lanes, a return, a read) | the power window | 199 cycles, 6886 to 7066 ns of the workload run | full5 | met |
+| Coverage, lines and branches | >= 90% | 99.6% and 99.5% | full5 | met |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 | full5 | met |
+| Outline | 3:2, <= 46,800 um2 | 264.87 x 176.58 um, 46,771 um2, 1.500 | full5 | met |
+| Cells | about 50,000 (ceiling 100,000) | 80,653 synthesized, 90,947 placed; the plan is corrected in the specification, section 11.5 | full5 | over plan, under ceiling |
 
 Power and IR drop rest on the fakeram models' Liberty and the locked macro
 power figures, and paths through the macros on their typical-only timing
@@ -94,88 +98,96 @@ views, so those figures are estimates. Run records and the run table are in
 
 Closed: the specification with its physical plan (`doc/specification.rst`,
 section 11), the review table (`doc/design_review.rst`), the protocol
-models (`doc/protocol_model.rst`), the RTL of every unit at full size
-(frozen), the testbench and reference model, the constraints of the three
-modes, the flow from RTL to GDS with the designed floorplan, grid, scan
-chains and clock tree, an ECO stage that trims by threshold flavour and
-keeps the routing where that closes, the hand-off views, and sign-off of
-run `eco5` in run `full4`.
+models (`doc/protocol_model.rst`), the RTL of every unit at full size, the
+testbench and reference model with the reset sweep in its run list, the
+constraints of the three modes, the flow from RTL to GDS with the designed
+floorplan, grid, scan chains and clock tree, an ECO stage that trims by
+threshold flavour and keeps the routing where that closes, the hand-off
+views, the power reports by group at the three loads, and SIGNOFF PASS
+from one `make signoff` on a clean checkout (run `full5`).
+
+The causes that route6 left are fixed in the tree step, and route7's base
+run needed no ECO change (`runs/route7.rst`): clock nets with a load over
+50 ps at the estimate are split (route6's `u_gather/attr_word[128]` and
+the `u_gather` gate, 71.2 and 72.2 ps routed at TT; route7's worst pins
+41.6 and 45.2 ps), delay cells on the short path mend the hold endpoints
+that the repair leaves (route6 -13.45 ps routed at FF, route7 +15.78 ps),
+and `repair_design` keeps 25% of the slew limit in hand (route6 33 misses,
+route7 none).
 
 Open:
 
-- One `make signoff` from a clean checkout does not yet give SIGNOFF PASS.
-  It rebuilds from synthesis with the committed flow (run `route6`), whose
-  base run misses hold by 13.45 ps, has 33 slew misses in `u_ingest` and a
-  register clock pin at 71.2 ps at TT (`u_gather/attr_word[128]`, a long
-  leaf of the `u_gather` gated tree). The flavour trims close its timing
-  (setup +10.35 ps, hold +0.77 ps) but not the clock pin or the slews,
-  which need the ECO's new cells and a reroute (not run). The tree must be
-  fixed at its cause so that the base run needs no such ECO.
-- The hold repair after the tree still ends at its 5% area limit
-  (RSZ-0064) on the `attr_` port registers of `u_shade`, in route5 and in
-  route6: the short path from `attr_valid` and the long one from
-  `attr_addr` share their last gates, and the registers sit on a late leaf
-  (47.6 ps of leaf delay at FF in route6).
-- The clock gate `u_gather/u_gate/u_icg` sees 102.3 ps at its own clock
-  pin at TT in eco5 (72.2 ps in route6). Sign-off's limit is on the pins
-  that it drives, which meet it.
-- The reset sweep (`+test=reset_sweep`, `make -f tb/reset_sweep.mk
-  reset-sweep`) misses 179 of 227 points on the frozen RTL, so it is not
-  in the bench's run list. The cause is in `u_regs`: the APB inputs are
-  registered, so the side decides on an access one `pclk` edge after its
-  setup edge, and by then its synchronized copy of the `clk` reset may
-  already have fallen. An access that starts while the APB side still sees
-  the `clk` reset is then served, where the specification (section 7)
-  requires `pslverr`. Keeping the reset view of the setup cycle in one
-  more register, and refusing on either, passes the sweep (0 misses) and
-  the bench on the RTL. The change is not in the frozen RTL of the
-  signed-off layout; it needs a new run from synthesis.
-- The full-load window of the bench has both lanes busy with a return and
-  an attribute read in 989 of its 1,434 cycles (`bench_full_load_busy_cycles`),
-  so it is not full load in every cycle as the specification defines it.
+- The hold repair after the tree still stops at its 5% area limit
+  (RSZ-0064). On route6's placement the repaired database held 11,015 HB4
+  hold cells, and 10,399 of them feed the SI pins of the 11,915 scan flops:
+  the shift hops between neighbours, which the flow times with the scan
+  enable free, have less hold slack at FF than the 25 ps margin. A smaller
+  margin for shift paths alone has not been tried.
+- Setup at SS is +10.68 ps in `full5`, against +21.5 ps in `full4`; route7
+  lost 9.4 ps between global and detailed routing.
+- The `rtl` check passes, but 39 of its 37,975 compare points
+  (`u_lane0.estimate_p6[*]` and others) rest on 20,000 random cycles rather
+  than on a proof (38 in `full4`).
+- The ECO's input stamp holds the base run's stamp by its absolute path
+  (`scripts/stamp.py` digests paths with contents), so a checkout in
+  another folder, over the same build folder, runs the ECO stage again
+  (its flavour trims, final report and GDS, about 25 minutes) where only
+  the folder differs. `full5` ran in route7's own checkout for that reason.
+- `duplicates` lists one pair of same-shape lines between the delay-cell
+  mend and the flavour trims (`flow/hold_mend.tcl`, `flow/eco_hold.tcl`),
+  left since both files are inputs of the stamped runs.
 
-The project's own checks (`make own-checks`) pass on eco5's database:
-scan shift through the eight chains, the four-state reset simulation (on
-the RTL), the power ratios and the SLVT share. `make power-reports` on
-eco5 had finished only its full-load analysis when these figures were
-written, so the power reports in `runs/power.rst` are still those of run
-route3. Each own
-check was seen to fail on its bad input (`make own-checks-bad`, on
-route2's ECO database; not run again since). The four-state simulation
-runs on copies of the macro models without their access counters, which
-Icarus cannot read.
+The project's own checks on route7's database: `make signoff` ran the
+scan shift through the eight chains and the four-state reset simulation
+(on the RTL) after `full5`, and both passed; its power-ratio check was
+still building its simulator when this README was written, so the ratios
+in the table come from `make power-reports` on the same database, which
+passed (`runs/power.rst`). The SLVT share was run on its own (`make
+own-vt`). `make own-checks-bad` on route7's database failed each bad
+input as it must (`runs/route7.rst`). The four-state simulation runs on
+copies of the macro models without their access counters, which Icarus
+cannot read.
 
 ## Hand-off views
 
 `make handoff` writes into `build/handoff`, from the routed database of
 the ECO stage, the GDS, the abstract LEF, Liberty models at the slow and
-fast corners (one session a corner), the netlists with and without supply
-pins, the SPEF and the SDC of each mode (`doc/integration.rst`). It ran on
-run `eco5` and its cross-checks passed. The LEF and the two Liberty models
-are committed in `views/` (`make handoff-views`), each naming its
-generator, and sign-off holds them to the layout under `[[rebuilt]]`;
-`make signoff` builds them before its run.
+fast corners (one session a corner, without the clock ports' driving
+cells), the netlists with and without supply pins, the SPEF and the SDC of
+each mode (`doc/integration.rst`). It ran on run `route7` and its
+cross-checks passed; on the fast model every clock-to-output is shorter
+than on the slow one. The LEF and the two Liberty models are committed in
+`views/` (`make handoff-views`), each naming its generator, and sign-off
+holds them to the layout under `[[rebuilt]]`; `make signoff` builds them
+before its run.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 88f6d19 (tag `release-1.0`): the layout of run
-`eco5`, the views in `views/`, and the sign-off record of run `full4` in
-`runs/signoff.csv`. The release run, `signoff run signoff/saumur_vbr.toml
---release` from a clean checkout of that commit (run `release1`), gave:
+Release 1.1 is commit 6402ccf: the RTL with the reset sweep fix, the
+layout of run `route7`, the views in `views/`, and the sign-off record of
+run `full5` in `runs/signoff.csv`. The release run, `signoff run
+signoff/saumur_vbr.toml --release -j 10` from a clean checkout of that
+commit (run `release2`), gave:
 
 ```
 PASS  lock         2 of 2 items passed, 0 s
-PASS  rebuilt      3 of 3 items passed, 2 s
-PASS  gatesim      20 of 20 items passed, 2268 s
-PASS  clocks       24 of 24 items passed, 2301 s
-PASS  record       37 of 37 items passed, 0 s
+PASS  rebuilt      3 of 3 items passed, 1 s
+PASS  rtl          7 of 7 items passed, 1248 s
+PASS  clocks       24 of 24 items passed, 1607 s
+PASS  gatesim      22 of 22 items passed, 1873 s
+PASS  drc          3 of 3 items passed, 2146 s
+PASS  record       42 of 42 items passed, 0 s
 SIGNOFF PASS saumur_vbr: 30 passed; not applicable: frozen, antenna, levels, faults
 ```
 
 Its memory BIST lines on the final netlist, each of the 14 macros named,
-are kept in `runs/release1.rst`. `make handoff` ran on the same database
-before the release run and its cross-checks passed. The release was not
-built by one `make signoff` from a clean checkout (see Status).
+and the reset sweep's lines are kept in `runs/release2.rst`. The drop map
+`doc/images/saumur_vbr_ir.png` is drawn from its `ir` output: worst VDD
+pin 15.90 mV (2.27%) at `u_gather/u_bank7/u_ram` (254.33, 51.41 um),
+worst VSS pin 12.66 mV (1.81%) at `u_gather/u_bank5/u_ram` (254.33, 122.30
+um). Release 1.0 (commit 88f6d19, run `release1` on run `eco5`) holds the
+RTL before the reset sweep fix and a layout that one `make signoff` did
+not rebuild.
 
 ## Building
 
