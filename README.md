@@ -74,7 +74,7 @@ Each figure names the run that made it. `full5` is the sign-off run of
 | Gate simulation, synthesized and final netlists, BIST run and reset sweep included | every run passes | 22 of 22 items pass, each from three random starts and all ones | full5 | met |
 | Static IR drop at full load, bumps at 50 um | <= 2.4% per rail | VDD 2.27% (15.90 mV), VSS 1.81% (12.7 mV) | full5 | met |
 | Power at full load | figure only | 160.2 mW, macros at the locked figures included (estimate); clock 18.6 mW | full5 | measured |
-| Idle and partial standard-cell power | <= 15% and <= 40% of full | 8.6% and 33.3% (51.8 mW full, clock 18.5 mW full and 2.58 mW idle; `make power-reports`) | own script on route7 | met |
+| Idle and partial standard-cell power | <= 15% and <= 40% of full | 8.6% and 33.3% (51.9 mW full; clock 18.6 mW full and 2.58 mW idle) | own script on route7 (`full5`'s `make signoff`) | met |
 | SLVT share | <= 28% of cells | 14.17% (12,891 of 90,947) | own script on route7 | met |
 | Scan | eight chains, shift through every chain | 8 chains of 1489 or 1490 flops, 11 lockup latches, shifted on the routed netlist | own script on route7 | met |
 | No unknown control output after reset | four-state simulation | passes | own script, RTL of cc8d851 | met |
@@ -137,16 +137,14 @@ Open:
   mend and the flavour trims (`flow/hold_mend.tcl`, `flow/eco_hold.tcl`),
   left since both files are inputs of the stamped runs.
 
-The project's own checks on route7's database: `make signoff` ran the
-scan shift through the eight chains and the four-state reset simulation
-(on the RTL) after `full5`, and both passed; its power-ratio check was
-still building its simulator when this README was written, so the ratios
-in the table come from `make power-reports` on the same database, which
-passed (`runs/power.rst`). The SLVT share was run on its own (`make
-own-vt`). `make own-checks-bad` on route7's database failed each bad
-input as it must (`runs/route7.rst`). The four-state simulation runs on
-copies of the macro models without their access counters, which Icarus
-cannot read.
+The project's own checks on route7's database: `make signoff` ran them
+after `full5` and all four passed (scan shift through the eight chains,
+the four-state reset simulation on the RTL, the power ratios and the SLVT
+share), and the whole target ended with status 0. `make power-reports` on
+the same database gives the same ratios by group (`runs/power.rst`).
+`make own-checks-bad` on route7's database failed each bad input as it
+must (`runs/route7.rst`). The four-state simulation runs on copies of the
+macro models without their access counters, which Icarus cannot read.
 
 ## Hand-off views
 
