@@ -234,17 +234,53 @@ module vbr_lane (
     end
   end
 
+  // The six rows are reduced to two by four levels of 3:2 carry-save
+  // compressors, written out, and one carry-propagate adder adds the two.
+  // The sum is the same modulo 2^41; the written tree keeps every level's
+  // sum and carry as a net of its own, so that the netlist can be compared
+  // with this RTL level by level.
+  logic [40:0] row_0;
+  logic [40:0] row_1;
+  logic [40:0] row_2;
+  logic [40:0] row_3;
+  logic [40:0] row_4;
+  logic [40:0] row_5;
+
+  assign row_0 = 41'(scaled_0_p5);
+  assign row_1 = 41'({scaled_1_p5, 4'b0});
+  assign row_2 = 41'({scaled_2_p5, 8'b0});
+  assign row_3 = 41'({scaled_3_p5, 12'b0});
+  assign row_4 = 41'({scaled_4_p5, 15'b0});
+  assign row_5 = 41'({scaled_5_p5, 18'b0});
+
+  logic [40:0] csa_sum_a;
+  logic [40:0] csa_carry_a;
+  logic [40:0] csa_sum_b;
+  logic [40:0] csa_carry_b;
+  logic [40:0] csa_sum_c;
+  logic [40:0] csa_carry_c;
+  logic [40:0] csa_sum_d;
+  logic [40:0] csa_carry_d;
+
+  assign csa_sum_a   = row_0 ^ row_1 ^ row_2;
+  assign csa_carry_a = {(row_0[39:0] & row_1[39:0]) | (row_0[39:0] & row_2[39:0])
+                        | (row_1[39:0] & row_2[39:0]), 1'b0};
+  assign csa_sum_b   = row_3 ^ row_4 ^ row_5;
+  assign csa_carry_b = {(row_3[39:0] & row_4[39:0]) | (row_3[39:0] & row_5[39:0])
+                        | (row_4[39:0] & row_5[39:0]), 1'b0};
+  assign csa_sum_c   = csa_sum_a ^ csa_carry_a ^ csa_sum_b;
+  assign csa_carry_c = {(csa_sum_a[39:0] & csa_carry_a[39:0]) | (csa_sum_a[39:0] & csa_sum_b[39:0])
+                        | (csa_carry_a[39:0] & csa_sum_b[39:0]), 1'b0};
+  assign csa_sum_d   = csa_sum_c ^ csa_carry_c ^ csa_carry_b;
+  assign csa_carry_d = {(csa_sum_c[39:0] & csa_carry_c[39:0]) | (csa_sum_c[39:0] & csa_carry_b[39:0])
+                        | (csa_carry_c[39:0] & csa_carry_b[39:0]), 1'b0};
+
   // Bit 40 of the product is zero for every valid reciprocal, and the
   // estimate never exceeds the local number, so 20 bits are kept.
   logic [40:0] scaled;
   logic [19:0] estimate;
 
-  assign scaled   = 41'(scaled_0_p5)
-                  + 41'({scaled_1_p5, 4'b0})
-                  + 41'({scaled_2_p5, 8'b0})
-                  + 41'({scaled_3_p5, 12'b0})
-                  + 41'({scaled_4_p5, 15'b0})
-                  + 41'({scaled_5_p5, 18'b0});
+  assign scaled   = csa_sum_d + csa_carry_d;
   assign estimate = 20'(scaled >> 20);
 
   // ==========================================================================
