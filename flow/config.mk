@@ -87,9 +87,16 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 # split after the tree: route6's two pins over 55 ps estimated (98 and 76
 # ps) were its only clock pins over 55 ps routed at TT (71.2 and 72.2 ps).
 export CTS_CLOCK_SLEW         = 50
-# Run route1 lost 32 ps of setup and 16 ps of hold from the repair after
-# the tree to the extracted sign-off figures, so repair keeps that much.
-export HOLD_SLACK_MARGIN      = 25
+# Run route1 lost 32 ps of setup from the repair after the tree to the
+# extracted sign-off figures, so repair keeps 20 ps. Hold is repaired on
+# top of the SDC's 8 ps hold uncertainty. At 25 ps every direct register
+# hop (scan shift hops, pipeline copies) needed a delay cell: 12,973
+# endpoints, the repair's 5% area limit reached (RSZ-0064), and 10,399 of
+# 11,015 delay cells on scan SI pins (runs probe7, route7). At 10 ps, 2,466
+# endpoints took 2,360 delay cells, 997 of them on SI pins, and +1.0% area
+# (run probe8, the same placement). Route7 lost 1.9 ps of hold from global
+# route to sign-off, and the repair at global route keeps the same margin.
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 20
 # Cloning a clock gate's driver made a second u_regs clock gate in route1.
 export SKIP_GATE_CLONING      = 1

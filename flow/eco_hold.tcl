@@ -50,9 +50,7 @@ proc eco_vt::worst {side} {
 }
 
 proc eco_vt::slack {pin side} {
-    set slack [get_property $pin slack_$side]
-    if {$slack eq "" || $slack eq "INF"} { return 1e30 }
-    return $slack
+    return [eco_hold::pin_slack $pin $side]
 }
 
 # Cells on a path's data side, with the flavours that they may take

@@ -17,10 +17,15 @@ proc eco_hold::worst_ends {limit margin} {
                 -endpoint_path_count 1 -slack_max $margin]
 }
 
-proc eco_hold::setup_slack {pin} {
-    set slack [get_property $pin slack_max]
+# A pin's slack on one side (max or min), 1e30 where nothing is timed
+proc eco_hold::pin_slack {pin side} {
+    set slack [get_property $pin slack_$side]
     if {$slack eq "" || $slack eq "INF"} { return 1e30 }
     return $slack
+}
+
+proc eco_hold::setup_slack {pin} {
+    return [eco_hold::pin_slack $pin max]
 }
 
 # Input pins along the short path, with their setup slack
@@ -37,9 +42,7 @@ proc eco_hold::candidates {path_end} {
 }
 
 proc eco_hold::hold_slack {pin} {
-    set slack [get_property $pin slack_min]
-    if {$slack eq "" || $slack eq "INF"} { return 1e30 }
-    return $slack
+    return [eco_hold::pin_slack $pin min]
 }
 
 # Take a delay cell out again, its loads back on its input net
