@@ -10,17 +10,26 @@
 #   stamp.py check STAMP FILE...   exit 0 if STAMP holds that digest, else 1
 #
 # The digest covers each file's path and content, in path order, and the
-# versions of the tools that the stages run. A missing input is an error.
+# versions of the tools that the stages run. A path below the project's
+# root counts from the root, so that a checkout in another folder keeps a
+# stage whose inputs name a file of its own build. A missing input is an
+# error.
 import hashlib
+import os
 import subprocess
 import sys
 
 TOOLS = (["openroad", "-version"], ["yosys", "-V"])
 
 
+def project_path(path):
+    root = os.getcwd() + os.sep
+    return path[len(root):] if path.startswith(root) else path
+
+
 def digest(paths):
     total = hashlib.sha256()
-    for path in sorted(set(paths)):
+    for path in sorted(set(project_path(path) for path in paths)):
         with open(path, "rb") as handle:
             content = handle.read()
         total.update(path.encode() + b"\0" + hashlib.sha256(content).digest())
