@@ -91,6 +91,20 @@ full5      cc8d851  sign-off     +10.68    0           +15.78    none      0    
 release2   6402ccf  sign-off     +10.68    0           +15.78    none      0      90,947      release run on route7; SIGNOFF
                                                                                               PASS, lock, views and record
                                                                                               compared
+rtl8       453bbdd  synthesis    none      none        none      none      none   none        rtl check alone on the
+                                                                                              synthesized database: 11926 of
+                                                                                              11926 registers proved
+probe8     9cb5ab6  clock tree   +19.7     none        none      none      none   none        route7's placement, hold margin
+                                                                                              on make's command line, 10 ps:
+                                                                                              2,360 delay cells (15 ps:
+                                                                                              4,364); 4 threads
+probe8     9cb5ab6  global route +7.9      0           +10.0     0         none   none        u_ordinal gate enable; 4
+                                                                                              threads
+route8     5b6f2ba  clock tree   +26.47    none        none      none      none   none        clean checkout; 9 clock nets
+                                                                                              split, hold repair to +0.8%
+                                                                                              area, 29 delay cells
+route8     5b6f2ba  global route +22.05    0           +10.00    0         none   none        486 hold endpoints, 548
+                                                                                              buffers
 =========  =======  ===========  ========  ==========  ========  ========  =====  ==========  =============================
 
 2  Records

@@ -1,0 +1,92 @@
+.. ============================================================================
+.. route8.rst  Record of run route8: the lane's sum and the hold margin
+.. ============================================================================
+
+==================================================
+Run route8: the lane's carry-save sum and hold margin
+==================================================
+
+Run ``route8`` is ``make flow`` from a clean checkout of commit 5b6f2ba,
+in an empty build folder. Two changes lead to it, each tried first on its
+own: the lane's reciprocal sum (section 1, run ``rtl8``) and the hold
+repair's margin (section 2, run ``probe8``).
+
+1  RTL change: the lane's reciprocal sum
+========================================
+
+In every whole sign-off run up to ``full5`` the ``rtl`` check passed with a
+note: 39 of 37,975 compare points rested on 64 random runs of 20,000
+cycles instead of a proof, all of them bits of ``estimate_p6`` in the two
+lanes. Their next state was one sum of six shifted partial products
+(``vbr_lane.sv``, P5). Synthesis builds such a sum in its own order, and
+then no internal net of the netlist matches one of the RTL, so that the
+proof of the top bits has to take the whole six-operand sum at once.
+
+The six rows are now reduced to two by four levels of 3:2 carry-save
+compressors, written out as sums and majority carries, and one
+carry-propagate adder adds the last two (commit 453bbdd). The sum is the
+same modulo 2^41, of which the lane keeps bits 20 to 39. The bench passes
+on it (``signoff run ... --only bench``, 15 of 15 items).
+
+Run ``rtl8`` is the ``rtl`` check alone on the synthesized database of the
+new RTL (``1_synth.odb`` of route8's synthesis, from a copy of the
+sign-off configuration whose ``odb`` names that file; ``signoff run ...
+--only rtl``, 455 s). It printed no note of points left to random cycles::
+
+    11926 of 11926 registers' next states proved equal to the RTL
+    1810 of 1810 macro inputs proved equal to the RTL
+
+The routed netlist is judged in the whole sign-off run (section 5).
+
+2  Hold margin
+==============
+
+Route7's repair after the tree (``HOLD_SLACK_MARGIN`` 25 ps, over the
+SDC's 8 ps hold uncertainty) found 12,973 endpoints, reached the repair's
+5% area limit (RSZ-0064) and left 299 endpoints to the delay cells of
+``flow/hold_mend.tcl``. On route6's placement (run ``probe7``) 10,399 of
+the 11,015 delay cells that it placed fed the SI pins of scan flops. A
+direct hop from one flop to the next has less hold slack at FF than 33 ps,
+so at that margin every shift hop, and every pipeline register that only
+copies the one before it, took a cell: the figure came from the margin,
+not from the tree.
+
+Run ``probe8`` repeated route7's tree step on route7's own placement
+(``3_place.odb``), with the flow of commit 9cb5ab6 and the margin given
+on make's command line, 4 threads:
+
+======  ==========  ===========  ============  =====  ==========  ===========================
+Margin  Endpoints   Delay cells  On SI pins    Area   Mend cells  Left by the repair
+======  ==========  ===========  ============  =====  ==========  ===========================
+25 ps   12,973      11,015 [1]_  10,399 [1]_   +4.8%  299         -21.6 ps, ret_tag_q[5]
+15 ps   4,611       4,364        2,783         +1.8%  33          -8.6 ps, shade_attr_address[5]
+10 ps   2,466       2,360        997           +1.0%  11          -8.6 ps, shade_attr_address[5]
+======  ==========  ===========  ============  =====  ==========  ===========================
+
+.. [1] on route6's placement (probe7); route7's tree step gave the other
+   figures of that row.
+
+Cells were counted in each ``4_1_cts.odb`` (masters ``HB*`` and cells whose
+output net reaches an SI pin). At every margin the repair stopped on one
+of ``u_shade``'s ``attr_`` port registers, whose paths have no setup slack
+for a cell at the endpoint, and the mend placed its cells on the short
+input pins; it then reported 0 endpoints short of hold. Of the 2,360
+cells at 10 ps, 997 drive a net with an SI pin; followed through chains
+of delay cells, 1,375 end on logic gates, 29 on flop D pins and 3 on SRAM
+pins. The repair began at -80.3 ps on ``u_gather/u_bank1/u_ram/wd_in[52]``
+at every margin.
+
+Global route of probe8 at 10 ps (``do-5_1_grt``, 4 threads): 0 overflow,
+765,170 um of wire (route7: 787,651 um). The repair there left setup at
++7.9 ps (RSZ-0062, margin 20 ps) on ``u_ordinal/u_gate/u_icg/ENA``, where
+route7's global route ended at +20.05 ps, and hold at +10.0 ps after 445
+more cells. That enable comes from the reset synchronizer's output
+through a fanout tree of 18, 11 and 10 loads; the path starts on a leaf
+of the register tree (424 ps) and ends at a root clock gate (41 ps). With
+placement parasitics, the same path read +47.7 ps in probe8's database and
++19.4 ps in route7's, so the loss is in the global-route estimate of the
+fanout tree's wires, not in the cells.
+
+``HOLD_SLACK_MARGIN`` is now 10 ps (commit 5b6f2ba). Route7 lost 1.9 ps
+of hold from global route (+17.68 ps) to sign-off (+15.78 ps), the repair
+at global route keeps the same margin, and the ECO keeps 6 ps.

@@ -37,6 +37,13 @@ The release run `release2`, `signoff run signoff/saumur_vbr.toml
 also passed, with the lock, the committed views and the record compared
 (Release 1.1).
 
+**Later commits are not signed off yet.** Commit 453bbdd writes the lanes'
+reciprocal sum as a carry-save tree, so that the `rtl` check can prove
+every register (run `rtl8`), and commit 5b6f2ba lowers the hold repair's
+margin from 25 to 10 ps (run `probe8`). Run `route8` is `make flow` of
+these from a clean checkout; its record is `runs/route8.rst`. Until its
+sign-off run lands, every figure below is route7's, at commit cc8d851.
+
 ## RTL freeze
 
 The RTL was frozen at commit ed4aada. After freeze an RTL change needs a
@@ -117,25 +124,23 @@ route7 none).
 
 Open:
 
-- The hold repair after the tree still stops at its 5% area limit
-  (RSZ-0064). On route6's placement the repaired database held 11,015 HB4
-  hold cells, and 10,399 of them feed the SI pins of the 11,915 scan flops:
-  the shift hops between neighbours, which the flow times with the scan
-  enable free, have less hold slack at FF than the 25 ps margin. A smaller
-  margin for shift paths alone has not been tried.
+- The hold repair after the tree stopped at its 5% area limit (RSZ-0064)
+  in route7: 10,399 of route6's 11,015 HB4 hold cells fed the SI pins of
+  the 11,915 scan flops, whose direct hops have less hold slack at FF than
+  the 25 ps margin. At 10 ps (commit 5b6f2ba) route7's placement took
+  2,360 delay cells and +1.0% area (run `probe8`); route8 is not yet
+  signed off.
 - Setup at SS is +10.68 ps in `full5`, against +21.5 ps in `full4`; route7
   lost 9.4 ps between global and detailed routing.
-- The `rtl` check passes, but 39 of its 37,975 compare points
+- The `rtl` check passes, but in `full5` 39 of its 37,975 compare points
   (`u_lane0.estimate_p6[*]` and others) rest on 20,000 random cycles rather
-  than on a proof (38 in `full4`).
-- The ECO's input stamp holds the base run's stamp by its absolute path
-  (`scripts/stamp.py` digests paths with contents), so a checkout in
-  another folder, over the same build folder, runs the ECO stage again
-  (its flavour trims, final report and GDS, about 25 minutes) where only
-  the folder differs. `full5` ran in route7's own checkout for that reason.
-- `duplicates` lists one pair of same-shape lines between the delay-cell
-  mend and the flavour trims (`flow/hold_mend.tcl`, `flow/eco_hold.tcl`),
-  left since both files are inputs of the stamped runs.
+  than on a proof (38 in `full4`). On the RTL of commit 453bbdd the check
+  proved all 11,926 registers of the synthesized netlist (run `rtl8`); the
+  routed netlist of route8 is not yet judged.
+- Up to commit d5f64be the ECO's input stamp held the base run's stamp by
+  its absolute path, so a checkout in another folder ran the ECO again;
+  `scripts/stamp.py` now counts paths below the root from the root, and
+  route8 is the first run stamped so.
 
 The project's own checks on route7's database: `make signoff` ran them
 after `full5` and all four passed (scan shift through the eight chains,
