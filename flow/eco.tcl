@@ -164,7 +164,7 @@ proc eco_access_failures {} {
     set handle [open $log r]
     foreach line [split [read $handle] "\n"] {
         if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-            lappend pins [string map {\\ {}} $pin]
+            lappend pins $pin
         }
     }
     close $handle
@@ -179,7 +179,10 @@ for {set attempt 1} {1} {incr attempt} {
     foreach pin [eco_access_failures] {
         if {[lsearch -exact $cleared $pin] >= 0} continue
         lappend cleared $pin
+        # The router names the pin as the database does, with escaped
+        # brackets: look the instance up by that name first.
         set inst [$block findInst [file dirname $pin]]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} [file dirname $pin]]] }
         if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
