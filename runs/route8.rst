@@ -90,3 +90,61 @@ fanout tree's wires, not in the cells.
 ``HOLD_SLACK_MARGIN`` is now 10 ps (commit 5b6f2ba). Route7 lost 1.9 ps
 of hold from global route (+17.68 ps) to sign-off (+15.78 ps), the repair
 at global route keeps the same margin, and the ECO keeps 6 ps.
+
+3  Base run
+===========
+
+``make flow`` ran from a clean checkout of 5b6f2ba with ``build`` linked
+to an empty folder; ``scripts/stamp.py`` of commit d5f64be (paths below
+the root counted from the root) wrote the base stamp, since the checkout
+was moved on to that commit, with no change to a base input, while the
+run went. 8 threads.
+
+=================  ===========  ==============================================
+Stage              Time         Result
+=================  ===========  ==============================================
+synthesis          6 min        81,020 cells (route7: 80,667)
+global placement   10 min       utilization 54.67%, chains of 1489 and 1490
+clock tree         10 min       9 clock nets split; setup +26.47 ps after
+                                repair; hold: 2,118 endpoints, +0.8% area,
+                                RSZ-0064 at u_shade/shade_attr_address[5],
+                                29 delay cells, 0 endpoints below zero
+global route       21 min       0 overflow, 761,438 um; setup +22.05 ps;
+                                hold +10.00 ps after 548 buffers
+detailed route     2 h 14 min   0 violations, peak 34.9 GB
+=================  ===========  ==============================================
+
+The final report of the base run (extracted parasitics, both corners)
+read setup +17.06 ps at SS (``u_gather/u_bank4/u_ram/addr_in[1]``; route7
++10.68 ps) and four hold misses at FF, all on the return data's port
+registers::
+
+    u_gather/ret_data_q[254]$_DFFE_PP_/D   -13.38 (VIOLATED)
+    u_gather/ret_data_q[195]$_DFFE_PP_/D    -5.69 (VIOLATED)
+    u_gather/ret_data_q[196]$_DFFE_PP_/D    -4.94 (VIOLATED)
+    u_gather/ret_data_q[193]$_DFFE_PP_/D    -4.75 (VIOLATED)
+
+They met the 10 ps margin at global route, so routing took up to 23 ps
+from them.
+
+4  ECO
+======
+
+The ECO's first run (commit d5f64be) made 60 flavour changes, four of
+them clock buffers to SLVT for hold at ``ret_data_q[254]`` and
+``ret_data_q[195]``; hold stood at -7.25 ps after them, with 6 endpoints
+below zero. ``repair_design`` added 5 buffers (2 slew and 1 capacitance
+misses) and the hold repair 16; after them setup read +17.06 ps and hold
++6.02 ps, and 160 nets lost their wires for routing. Detailed routing
+stopped 17 minutes in::
+
+    [ERROR DRT-1231] Pin u_gather/queue_entry\[10\]\[41\]$_DFFE_PP_/SE does not have access point
+    Error: eco.tcl, 193 eco: no instance for pin u_gather/queue_entry[10][41]$_DFFE_PP_/SE
+
+The stage's handler, which clears the wires of every net on such an
+instance and routes again, took the escapes off the router's name and so
+found no instance. A probe of the same ECO up to its routing (the script
+cut before the routing, printing every cell within 6 um in x and 2.2 um in
+y of the flop) found 150 cells there, none added, moved, resized or of
+another flavour: the flop's neighbourhood was the base run's. Commit
+26331bf looks the name up as the router gives it.
