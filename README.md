@@ -41,8 +41,11 @@ also passed, with the lock, the committed views and the record compared
 reciprocal sum as a carry-save tree, so that the `rtl` check can prove
 every register (run `rtl8`), and commit 5b6f2ba lowers the hold repair's
 margin from 25 to 10 ps (run `probe8`). Run `route8` is `make flow` of
-these from a clean checkout; its record is `runs/route8.rst`. Until its
-sign-off run lands, every figure below is route7's, at commit cc8d851.
+these from a clean checkout; its record is `runs/route8.rst`. Its base run
+routed clean (setup +17.06 ps, four hold misses on port registers, worst
+-13.38 ps); its ECO stopped once on DRT-1231 and was running again at the
+last commit, so route8 has no hand-off views and no sign-off run yet.
+Every figure below is route7's, at commit cc8d851.
 
 ## RTL freeze
 
@@ -137,6 +140,11 @@ Open:
   than on a proof (38 in `full4`). On the RTL of commit 453bbdd the check
   proved all 11,926 registers of the synthesized netlist (run `rtl8`); the
   routed netlist of route8 is not yet judged.
+- Route8's ECO stopped on DRT-1231 at `u_gather/queue_entry[10][41]`'s SE
+  pin, a flop whose neighbourhood the ECO had not changed, as route3's did
+  at another flop of the same array; the handler, which clears that
+  instance's wires and routes again, failed on the pin's escaped name
+  until commit 26331bf. The cause of the lost access point is not found.
 - Up to commit d5f64be the ECO's input stamp held the base run's stamp by
   its absolute path, so a checkout in another folder ran the ECO again;
   `scripts/stamp.py` now counts paths below the root from the root, and
