@@ -148,3 +148,13 @@ cut before the routing, printing every cell within 6 um in x and 2.2 um in
 y of the flop) found 150 cells there, none added, moved, resized or of
 another flavour: the flop's neighbourhood was the base run's. Commit
 26331bf looks the name up as the router gives it.
+
+The ECO's second run (commit 26331bf) repeated the first up to the same
+stop, then cleared the 5 wires of the flop's nets and routed again::
+
+    eco: detailed route attempt 1 stopped on DRT-1231, 5 wires removed
+
+That attempt passed the point of the first stop and ended its first
+iteration with 1,279 violations; it was still routing at the last commit,
+so the ECO's result, the views and the sign-off run of route8 are not
+recorded here.
