@@ -36,7 +36,7 @@ sign-off configuration whose ``odb`` names that file; ``signoff run ...
     11926 of 11926 registers' next states proved equal to the RTL
     1810 of 1810 macro inputs proved equal to the RTL
 
-The routed netlist is judged in the whole sign-off run (section 5).
+The routed netlist of route8 has not been judged yet.
 
 2  Hold margin
 ==============
