@@ -136,6 +136,26 @@ foreach name [concat $eco_hold::touched $eco_clock::touched] {
     set net [$block findNet $name]
     if {$net ne "NULL"} { dict set touched $name $net }
 }
+# Instances whose pin stopped an earlier attempt of this stage with
+# DRT-1231 (flow/flow.mk keeps the list) have every net rerouted.
+set access_pins {}
+if {[env_var_exists_and_non_empty ECO_ACCESS_PINS] && [file exists $::env(ECO_ACCESS_PINS)]} {
+    set handle [open $::env(ECO_ACCESS_PINS) r]
+    set access_pins [lsearch -all -inline -not [split [read $handle] "\n"] {}]
+    close $handle
+}
+foreach pin $access_pins {
+    # The router names the pin as the database does, with escaped brackets.
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} [file dirname $pin]]] }
+    if {$inst eq "NULL"} { error "eco: no instance for pin $pin of $::env(ECO_ACCESS_PINS)" }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+utl::report "eco: [llength $access_pins] pins of earlier DRT-1231 stops, their instances' nets rerouted"
 set rewired 0
 dict for {name net} $touched {
     set wire [$net getWire]
@@ -154,46 +174,24 @@ global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
                      -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
-# A stop on DRT-1231 (no access point) removes the wires of every net on
-# the named instances and routes again, up to three times. The pins are
-# read from this stage's log.
-proc eco_access_failures {} {
-    set log [file join $::env(LOG_DIR) 5_4_eco.log]
-    set pins {}
-    if {![file exists $log]} { return $pins }
-    set handle [open $log r]
-    foreach line [split [read $handle] "\n"] {
-        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-            lappend pins $pin
-        }
-    }
-    close $handle
-    return [lsort -unique $pins]
-}
+# One detailed route in this session. A stop on DRT-1231 (a pin without
+# access point) ends the stage; flow/flow.mk then reads the pin from this
+# log and runs the stage again in a new session, with the wires of every
+# net on that pin's instance removed above. A second detailed_route in the
+# same session starts from the stopped one's partial routing: in run
+# route8 it kept 439 violations through 60 iterations.
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+file delete -force $drc_report
+detailed_route {*}$route_args
 
-set cleared {}
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} break
-    if {![string match *DRT-1231* $message] || $attempt > 3} { error $message }
-    set rewired 0
-    foreach pin [eco_access_failures] {
-        if {[lsearch -exact $cleared $pin] >= 0} continue
-        lappend cleared $pin
-        # The router names the pin as the database does, with escaped
-        # brackets: look the instance up by that name first.
-        set inst [$block findInst [file dirname $pin]]
-        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} [file dirname $pin]]] }
-        if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr rewired }
-        }
-    }
-    if {$rewired == 0} { error "eco: DRT-1231 again with no new pin to clear" }
-    utl::report "eco: detailed route attempt $attempt stopped on DRT-1231, $rewired wires removed"
-}
+# The router ends with its violations left in its report, not with an
+# error: the stage fails on any.
+if {![file exists $drc_report]} { error "eco: no routing report $drc_report" }
+set handle [open $drc_report r]
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+if {$violations > 0} { error "eco: $violations routing violations left in $drc_report" }
+utl::report "eco: detailed route left no violation"
 
 filler_placement $::env(FILL_CELLS)
 global_connect

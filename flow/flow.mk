@@ -52,6 +52,11 @@ BASE_INPUTS := design.json $(wildcard rtl/*) $(wildcard constraints/*) \
                $(filter-out flow/eco% flow/handoff%,$(wildcard flow/*.tcl)) \
                flow/floorplan.py
 BASE_STAMP  := $(FLOW_RESULTS)/inputs.stamp
+# A pin that stops the ECO's detailed route with DRT-1231 is kept in a list
+# that outlives the run: each attempt, and the next run, reroute every net
+# of its instance. A stale pin costs only a few more rerouted nets.
+ECO_LOGS    := $(FLOW_WORK)/logs/asap7/saumur_vbr/eco
+ECO_ACCESS  := $(ECO_RESULTS)/access_pins.txt
 ECO_INPUTS  := flow/eco.tcl flow/eco_clock.tcl flow/eco_hold.tcl $(BASE_STAMP)
 ECO_STAMP   := $(ECO_RESULTS)/inputs.stamp
 
@@ -77,8 +82,18 @@ eco-run:
 	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_0_base.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_0_base.sdc
 	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_*
-	SAUMUR_BASE_RESULTS=$(FLOW_RESULTS) \
-	    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $(ECO_ACCESS)
+	for attempt in 1 2 3 4; do \
+	    { cat $(ECO_ACCESS); test ! -f $(ECO_LOGS)/5_4_eco.log || \
+	      sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO_LOGS)/5_4_eco.log; } \
+	        | sort -u > $(ECO_ACCESS).new && mv $(ECO_ACCESS).new $(ECO_ACCESS); \
+	    echo "eco-run: attempt $$attempt, $$(wc -l < $(ECO_ACCESS)) pins of earlier DRT-1231 stops"; \
+	    SAUMUR_BASE_RESULTS=$(FLOW_RESULTS) ECO_ACCESS_PINS=$(ECO_ACCESS) \
+	        $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && break; \
+	    cp $(ECO_LOGS)/5_4_eco.log $(ECO_LOGS)/5_4_eco_attempt$$attempt.log; \
+	    grep -q 'ERROR DRT-1231' $(ECO_LOGS)/5_4_eco.log || { echo "eco-run: attempt $$attempt failed"; exit 1; }; \
+	    test $$attempt -lt 4 || { echo "eco-run: DRT-1231 in four attempts"; exit 1; }; \
+	done
 	test -f $(ECO_RESULTS)/5_route.odb
 	$(ORFS_ECO) do-finish
 	$(ORFS_ECO) do-gds
