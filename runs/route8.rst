@@ -155,6 +155,41 @@ stop, then cleared the 5 wires of the flop's nets and routed again::
     eco: detailed route attempt 1 stopped on DRT-1231, 5 wires removed
 
 That attempt passed the point of the first stop and ended its first
-iteration with 1,279 violations; it was still routing at the last commit,
-so the ECO's result, the views and the sign-off run of route8 are not
-recorded here.
+iteration with 1,279 violations. The run died with the session that
+started it, in the router's second iteration.
+
+The third run (commit d80d896, the same ECO code) stopped at the same pin
+after 18 minutes of the first iteration, at 439 violations, and retried in
+the same session. The retry started at those 439 violations, not at zero:
+a second ``detailed_route`` in one session goes on from the partial
+routing of the stopped one. It ran all 64 iterations and ended where it
+had begun::
+
+    [INFO DRT-0199]   Number of violations = 439.
+
+The stage still wrote a database, since the router ends with its
+violations in the report rather than with an error, and ``design_is_routed``
+holds only that no net is open. Its report listed 149 shorts, 131 metal
+spacing and 125 end-of-line markers on 237 nets across the die, most of
+them nets that the ECO had not touched, and the final report read setup
++17.28 ps and hold -3.83 ps at ``u_ingest/held_data[11]`` (FF). That
+database is not used.
+
+Commit be4fbcc changes the stage so that a stop cannot leave such a
+database:
+
+- the stage routes once a session, and fails on any marker in the
+  router's report;
+- on DRT-1231, ``flow/flow.mk`` reads the pin from the stage's log, keeps
+  it in a list in the ECO folder, and runs the stage again in a new
+  session, which reroutes every net of that pin's instance together with
+  the touched nets (up to four attempts);
+- the list outlives a run, so the next run starts with it; a stale pin
+  costs only a few more rerouted nets.
+
+This is the remedy that the kit's notes give for DRT-1231 in an ECO on a
+routed block (clear the nets of the named pins too and route again), run
+in a fresh session. What takes the access point of an untouched flop's SE
+pin is still not found. A probe of the base database found one access
+point on that pin, on net ``net11159`` of the scan-enable tree (29 pins);
+whether the ECO's touched nets include that net was not read.

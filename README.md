@@ -43,8 +43,11 @@ every register (run `rtl8`), and commit 5b6f2ba lowers the hold repair's
 margin from 25 to 10 ps (run `probe8`). Run `route8` is `make flow` of
 these from a clean checkout; its record is `runs/route8.rst`. Its base run
 routed clean (setup +17.06 ps, four hold misses on port registers, worst
--13.38 ps); its ECO stopped once on DRT-1231 and was running again at the
-last commit, so route8 has no hand-off views and no sign-off run yet.
+-13.38 ps); its ECO stopped on DRT-1231, and a retry in the same session
+kept 439 routing violations, so that database is not used. Commit be4fbcc
+reruns the ECO in a new session after such a stop; route8's ECO was
+running so at the last commit, and route8 has no hand-off views and no
+sign-off run yet.
 Every figure below is route7's, at commit cc8d851.
 
 ## RTL freeze
@@ -142,9 +145,12 @@ Open:
   routed netlist of route8 is not yet judged.
 - Route8's ECO stopped on DRT-1231 at `u_gather/queue_entry[10][41]`'s SE
   pin, a flop whose neighbourhood the ECO had not changed, as route3's did
-  at another flop of the same array; the handler, which clears that
-  instance's wires and routes again, failed on the pin's escaped name
-  until commit 26331bf. The cause of the lost access point is not found.
+  at another flop of the same array. A retry in the same session started
+  from the stopped routing and kept 439 violations through 64 iterations.
+  Since commit be4fbcc the stage fails on any routing violation, and
+  after a DRT-1231 stop `flow/flow.mk` runs it again in a new session
+  with every net of the pin's instance rerouted. The cause of the lost
+  access point is not found (`runs/route8.rst`, section 4).
 - Up to commit d5f64be the ECO's input stamp held the base run's stamp by
   its absolute path, so a checkout in another folder ran the ECO again;
   `scripts/stamp.py` now counts paths below the root from the root, and
