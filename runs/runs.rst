@@ -105,6 +105,10 @@ route8     5b6f2ba  clock tree   +26.47    none        none      none      none 
                                                                                               area, 29 delay cells
 route8     5b6f2ba  global route +22.05    0           +10.00    0         none   none        486 hold endpoints, 548
                                                                                               buffers
+route8     5b6f2ba  detail route +17.06    0           -13.38    0         0      81,619      base run; 4 hold misses at FF
+                                                                                              on u_gather/ret_data_q
+route8     d80d896  ECO          +17.28    0           -3.83     none      439    81,640      DRT-1231 stop, retry in the
+                                                                                              same session; not used
 =========  =======  ===========  ========  ==========  ========  ========  =====  ==========  =============================
 
 2  Records
@@ -124,4 +128,6 @@ from a clean checkout, the flavour ECO and sign-off run ``full4``) and
 ``release1.rst`` and ``release2.rst`` (the release runs' memory BIST
 lines) and ``route7.rst``
 (the reset sweep fix, the tree step's clock splits and delay cells, the
-hold cells of the scan chains, and the whole run from a clean checkout).
+hold cells of the scan chains, and the whole run from a clean checkout)
+and ``route8.rst`` (the lane's carry-save sum, the hold margin of 10 ps,
+and the ECO's DRT-1231 stops).
