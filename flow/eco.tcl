@@ -2,16 +2,21 @@
 # eco.tcl  Timing and slew ECO on the routed database
 # ============================================================================
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_0_base.odb 5_0_base.sdc
+# A round's input: the routed base run (5_0_base) in the first round, the
+# first round's routed result in the second (flow/flow.mk).
+set eco_input [expr {[env_var_exists_and_non_empty ECO_INPUT] ? $::env(ECO_INPUT) : "5_0_base"}]
+set ::env(ECO_INPUT) $eco_input
+if {![env_var_exists_and_non_empty ECO_SPEF]} { error "eco: ECO_SPEF names no parasitics" }
+load_design $eco_input.odb $eco_input.sdc
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
-# Extracted parasitics of the routed base run
+# Extracted parasitics of the round's input
 # ----------------------------------------------------------------------------
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(SAUMUR_BASE_RESULTS)/6_final.spef
+    read_spef -corner $corner $::env(ECO_SPEF)
 }
 
 puts "eco: before"
@@ -54,7 +59,7 @@ utl::report [format "eco: %d flavour changes; %d clock pins over %d ps at TT, %d
 if {![llength $clock_over] && $worst_setup >= $::env(ECO_SETUP_FLOOR) && $worst_hold >= 0} {
     utl::report "eco: flavour changes only, no cell moved or added, the routing is kept"
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-    file copy -force $::env(RESULTS_DIR)/5_0_base.sdc $::env(RESULTS_DIR)/5_route.sdc
+    file copy -force $::env(RESULTS_DIR)/$eco_input.sdc $::env(RESULTS_DIR)/5_route.sdc
     exit 0
 }
 
@@ -202,4 +207,4 @@ if {![design_is_routed]} {
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(RESULTS_DIR)/5_0_base.sdc $::env(RESULTS_DIR)/5_route.sdc
+file copy -force $::env(RESULTS_DIR)/$eco_input.sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -22,9 +22,9 @@ proc eco_clock::typical_listing {} {
         read_liberty $lib
     }
     read_db $::env(ECO_TT_ODB)
-    read_spef $::env(SAUMUR_BASE_RESULTS)/6_final.spef
+    read_spef $::env(ECO_SPEF)
     set ::clock_tree_built 1
-    read_sdc $::env(RESULTS_DIR)/5_0_base.sdc
+    read_sdc $::env(RESULTS_DIR)/$::env(ECO_INPUT).sdc
     set_propagated_clock [all_clocks]
 
     # every load of a clock net but the tree's buffers and inverters

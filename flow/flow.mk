@@ -21,7 +21,7 @@ ECO_RESULTS  := $(FLOW_WORK)/results/asap7/saumur_vbr/eco
 PLACED_ODB    := $(FLOW_RESULTS)/3_3_place_gp.odb
 SYNTH_NETLIST := $(FLOW_RESULTS)/1_2_yosys.v
 
-.PHONY: synth floorplan place place-gp cts global-route route base eco eco-run flow flow-clean power-sources floorplan-check floorplan-check-bad
+.PHONY: synth floorplan place place-gp cts global-route route base eco eco-run eco-round2 flow flow-clean power-sources floorplan-check floorplan-check-bad
 
 synth:
 	$(ORFS) synth
@@ -76,26 +76,46 @@ eco: base
 	    python3 scripts/stamp.py check $(ECO_STAMP) $(ECO_INPUTS); then :; else \
 	    $(MAKE) --no-print-directory eco-run; fi
 
+# One round of the ECO: $(1) is its input in the ECO folder (odb and sdc),
+# $(2) the extracted parasitics, $(3) the log's name. A DRT-1231 stop ends
+# the session, and the next attempt reroutes every net of the pin's
+# instance from the start (flow/eco.tcl, section Detailed routing).
+define eco_round
+	touch $(ECO_ACCESS)
+	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_*
+	for attempt in 1 2 3 4; do \
+	    { cat $(ECO_ACCESS); test ! -f $(ECO_LOGS)/$(3).log || \
+	      sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO_LOGS)/$(3).log; } \
+	        | sort -u > $(ECO_ACCESS).new && mv $(ECO_ACCESS).new $(ECO_ACCESS); \
+	    echo "eco-run: $(3), attempt $$attempt, $$(wc -l < $(ECO_ACCESS)) pins of earlier DRT-1231 stops"; \
+	    SAUMUR_BASE_RESULTS=$(FLOW_RESULTS) ECO_INPUT=$(1) ECO_SPEF=$(2) ECO_ACCESS_PINS=$(ECO_ACCESS) \
+	        $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(3) && break; \
+	    cp $(ECO_LOGS)/$(3).log $(ECO_LOGS)/$(3)_attempt$$attempt.log; \
+	    grep -q 'ERROR DRT-1231' $(ECO_LOGS)/$(3).log || { echo "eco-run: $(3) attempt $$attempt failed"; exit 1; }; \
+	    test $$attempt -lt 4 || { echo "eco-run: DRT-1231 in four attempts"; exit 1; }; \
+	done
+	test -f $(ECO_RESULTS)/5_route.odb
+	$(ORFS_ECO) do-finish
+endef
+
+# Two rounds: the first on the base run with the base run's parasitics,
+# the second on the first's routed result with its own, for the misses
+# that the first round's routing leaves (route8: one hold miss at FF).
+# Where the second finds none, it keeps the routing as it is.
 eco-run:
 	mkdir -p $(ECO_RESULTS)
 	rm -f $(ECO_STAMP)
 	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_0_base.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_0_base.sdc
-	rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_*
-	touch $(ECO_ACCESS)
-	for attempt in 1 2 3 4; do \
-	    { cat $(ECO_ACCESS); test ! -f $(ECO_LOGS)/5_4_eco.log || \
-	      sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(ECO_LOGS)/5_4_eco.log; } \
-	        | sort -u > $(ECO_ACCESS).new && mv $(ECO_ACCESS).new $(ECO_ACCESS); \
-	    echo "eco-run: attempt $$attempt, $$(wc -l < $(ECO_ACCESS)) pins of earlier DRT-1231 stops"; \
-	    SAUMUR_BASE_RESULTS=$(FLOW_RESULTS) ECO_ACCESS_PINS=$(ECO_ACCESS) \
-	        $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && break; \
-	    cp $(ECO_LOGS)/5_4_eco.log $(ECO_LOGS)/5_4_eco_attempt$$attempt.log; \
-	    grep -q 'ERROR DRT-1231' $(ECO_LOGS)/5_4_eco.log || { echo "eco-run: attempt $$attempt failed"; exit 1; }; \
-	    test $$attempt -lt 4 || { echo "eco-run: DRT-1231 in four attempts"; exit 1; }; \
-	done
-	test -f $(ECO_RESULTS)/5_route.odb
-	$(ORFS_ECO) do-finish
+	$(call eco_round,5_0_base,$(FLOW_RESULTS)/6_final.spef,5_4_eco)
+	$(MAKE) --no-print-directory eco-round2
+
+eco-round2:
+	test -f $(ECO_RESULTS)/6_final.spef
+	cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_5_round1.odb
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_5_round1.sdc
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_RESULTS)/5_5_round1.spef
+	$(call eco_round,5_5_round1,$(ECO_RESULTS)/5_5_round1.spef,5_6_eco_round2)
 	$(ORFS_ECO) do-gds
 	python3 scripts/stamp.py write $(ECO_STAMP) $(ECO_INPUTS)
 
