@@ -193,3 +193,55 @@ in a fresh session. What takes the access point of an untouched flop's SE
 pin is still not found. A probe of the base database found one access
 point on that pin, on net ``net11159`` of the scan-enable tree (29 pins);
 whether the ECO's touched nets include that net was not read.
+
+The fourth run (commit be4fbcc) read the pin from the third run's log
+before its first attempt, so that the flop's five nets were rerouted with
+the 160 touched ones::
+
+    eco: 1 pins of earlier DRT-1231 stops, their instances' nets rerouted
+    eco: 165 nets touched, 144 wires removed
+
+Its repair was the third run's (60 flavour changes, 5 buffers from
+``repair_design``, 16 hold buffers; setup +17.06 ps, hold +6.02 ps before
+routing). Detailed routing passed the point of the earlier stops and
+ended clean in 5 iterations and 48 minutes, at 36.1 GB::
+
+    [INFO DRT-0199]   Number of violations = 840.
+    ...
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: detailed route left no violation
+
+Its final report read setup +17.28 ps at SS
+(``u_gather/u_bank4/u_ram/addr_in[1]``) and one hold miss at FF::
+
+    u_ingest/held_data[11]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  295.06  291.23   -3.83 (VIOLATED)
+
+A timing session on that database traced it: the data launch is the port
+``run_valid``, whose input delay follows the tree (the arrival at
+``u_lane1/local_p5[18]``, 192.3 ps at FF), through its input buffer and
+two placement buffers to the flop's AO21; the capture clock comes through
+``clk_regs`` at 281.6 ps, 26.2 ps of it on the wire from
+``clkbuf_4_4__f_clk_regs`` to ``clkbuf_leaf_7_clk_regs``. The first round
+had estimated the nets that it rerouted from placement, and met this
+endpoint before routing.
+
+Commit 0de1916 gives the ECO a second round, on the first round's routed
+result with that result's own extracted parasitics. On route8 it made 24
+flavour changes and kept the routing::
+
+    eco: 24 flavour changes; 0 clock pins over 57 ps at TT, 0 over 59 ps; setup 17.28 ps, hold 0.02 ps; 0 setup and 0 hold endpoints below zero
+    eco: flavour changes only, no cell moved or added, the routing is kept
+
+The final report then read setup +17.28 ps and hold +0.02 ps, with no
+endpoint below zero. The trims aim at the ECO's 6 ps hold margin, and
+stopped at +0.02 ps, at the setup floor of 5 ps or with no cell left to
+change on the path: the run keeps no hold margin at FF.
+
+The second round ran alone (``make base`` then ``make eco-round2`` in the
+same checkout, moved on to commit 0de1916), on the first round's result
+from commit be4fbcc. The first round's code is the same in both commits
+but for the names of its input and parasitics, which the second commit
+makes variables with the first round's values as defaults. ``make base``
+only merged the base run's GDS again, since ``flow/flow.mk`` had changed.
+
