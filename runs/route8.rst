@@ -234,9 +234,11 @@ flavour changes and kept the routing::
     eco: flavour changes only, no cell moved or added, the routing is kept
 
 The final report then read setup +17.28 ps and hold +0.02 ps, with no
-endpoint below zero. The trims aim at the ECO's 6 ps hold margin, and
-stopped at +0.02 ps, at the setup floor of 5 ps or with no cell left to
-change on the path: the run keeps no hold margin at FF.
+endpoint below zero. The data-side trim aims at the ECO's 6 ps hold
+margin, but keeps a change only where the endpoint gains and setup at the
+changed cell stays at or above the floor of 5 ps, at most 12 changes an
+endpoint; which of these ended it at this endpoint was not read. The run
+keeps no hold margin at FF.
 
 The second round ran alone (``make base`` then ``make eco-round2`` in the
 same checkout, moved on to commit 0de1916), on the first round's result
