@@ -138,3 +138,7 @@ export ECO_SETUP_FLOOR  = 5
 # (the limit is 60 ps at the typical corner; run full1 read 64.8 ps at the
 # slow corner where the typical one read 61.6).
 export ECO_CLOCK_SLEW   = 55
+# Port registers' clock arrivals at SS, ps from the mean of the clock's
+# registers: sign-off's limit is 5% of the period, 45.45 ps; the ECO's
+# trim keeps 3 ps of it in hand.
+export ECO_PORT_SKEW    = 42

@@ -42,6 +42,7 @@ source $::env(SAUMUR_FLOW)/eco_hold.tcl
 source $::env(SAUMUR_FLOW)/eco_clock.tcl
 set tt_clock_limit 57
 set clock_left [eco_vt::clock_trim $tt_clock_limit]
+set port_left [eco_vt::port_skew_trim clk $::env(ECO_PORT_SKEW) $::env(ECO_SETUP_FLOOR)]
 eco_vt::hold_trim $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_FLOOR)
 eco_vt::hold_clock_trim 0
 set setup_left [eco_vt::setup_trim $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]

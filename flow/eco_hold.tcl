@@ -172,3 +172,110 @@ proc eco_vt::hold_clock_trim {setup_floor} {
     return [llength [find_timing_paths -path_delay min -scenes fast -group_path_count 500 \
                          -endpoint_path_count 1 -slack_max 0]]
 }
+
+# ----------------------------------------------------------------------------
+# Port registers' clock arrivals
+# ----------------------------------------------------------------------------
+# Sign-off holds the clock arrival of every register next to a port to 5%
+# of the period (45.45 ps) from the mean arrival of the clock's registers,
+# at each corner. Route8's tree left 22 of u_ingest's held_data registers
+# 57 ps late at SS, behind one long leaf wire. A port register further
+# than limit (ps, slow corner) from the mean has its leaf buffer, then the
+# buffer above it, moved one flavour towards SL if late or towards R if
+# early. A change is kept only if that register comes nearer the mean,
+# setup everywhere stays at or above setup_floor and hold gets no worse
+# than it was or zero.
+source $::env(SAUMUR_FLOW)/clock_tools.tcl
+
+# Registers in the first stage from or to a functional port; the test,
+# clock and reset ports are left out, as their modes and synchronizers
+# hold them.
+proc eco_vt::port_registers {} {
+    set inputs [lmap port [all_inputs -no_clocks] {
+        if {[regexp {^(test_|clk$|pclk$|presetn$|rst_n$)} [get_full_name $port]]} continue; set port }]
+    set outputs [lmap port [all_outputs] {
+        if {[regexp {^test_} [get_full_name $port]]} continue; set port }]
+    set registers [dict create]
+    foreach pin [all_fanout -from $inputs -endpoints_only -flat] {
+        if {[get_property $pin is_port]} continue
+        dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    foreach pin [all_fanin -to $outputs -startpoints_only -flat] {
+        if {[get_property $pin is_port]} continue
+        dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    return [dict keys $registers]
+}
+
+proc eco_vt::clock_pin_of {register} {
+    foreach pin [get_pins -of_objects [get_cells $register] -filter "direction == input"] {
+        if {[get_property $pin is_register_clock]} { return $pin }
+    }
+    return ""
+}
+
+# Slow-corner arrival (ps) at a clock pin, or "" where none
+proc eco_vt::slow_arrival {pin} {
+    set found [clock_pin_latencies $pin]
+    if {![dict exists $found slow]} { return "" }
+    return [dict get $found slow]
+}
+
+proc eco_vt::port_skew_trim {clock limit setup_floor} {
+    variable order
+    set arrivals {}
+    set clocked [dict create]
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set arrival [eco_vt::slow_arrival $pin]
+        if {$arrival eq ""} continue
+        lappend arrivals $arrival
+        dict set clocked [get_full_name $pin] 1
+    }
+    if {![llength $arrivals]} { error "eco: no register clocked by $clock has an arrival" }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set ports [eco_vt::port_registers]
+    set checked 0
+    set off {}
+    foreach register $ports {
+        set pin [eco_vt::clock_pin_of $register]
+        if {$pin eq "" || ![dict exists $clocked [get_full_name $pin]]} continue
+        incr checked
+        set arrival [eco_vt::slow_arrival $pin]
+        if {$arrival ne "" && abs($arrival - $mean) > $limit} { lappend off [list $register $pin] }
+    }
+    utl::report [format "eco: %d port registers of %s, %d further than %.1f ps from the mean arrival %.1f ps at SS" \
+        $checked $clock [llength $off] $limit $mean]
+    set left 0
+    foreach item $off {
+        lassign $item register pin
+        set clock_pin $pin
+        for {set level 0} {$level < 2} {incr level} {
+            set offset [expr {[eco_vt::slow_arrival $clock_pin] - $mean}]
+            if {abs($offset) <= $limit} break
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {[llength $driver] != 1} break
+            set inst [get_cells -of_objects $driver]
+            set master [get_property $inst ref_name]
+            set pin [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+            set index [lsearch -exact $order [eco_vt::flavour $master]]
+            if {$index < 0} continue
+            set index [expr {$offset > 0 ? $index + 1 : $index - 1}]
+            if {$index < 0 || $index >= [llength $order]} continue
+            set other [eco_vt::variant $master [lindex $order $index]]
+            if {$other eq ""} continue
+            set hold_before [eco_vt::worst min]
+            eco_vt::swap $inst $other
+            set now [expr {[eco_vt::slow_arrival $clock_pin] - $mean}]
+            if {abs($now) >= abs($offset) || [eco_vt::worst max] < $setup_floor ||
+                [eco_vt::worst min] < min(0.0, $hold_before)} {
+                eco_vt::swap $inst $master
+            } else {
+                utl::report [format "eco: %s %s to %s for the clock of port register %s (%.1f to %.1f ps from the mean)" \
+                    [get_full_name $inst] $master $other $register $offset $now]
+            }
+        }
+        if {abs([eco_vt::slow_arrival $clock_pin] - $mean) > $limit} { incr left }
+    }
+    utl::report "eco: $left port registers of $clock still further than $limit ps from the mean"
+    return $left
+}
