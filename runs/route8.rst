@@ -247,3 +247,56 @@ but for the names of its input and parasitics, which the second commit
 makes variables with the first round's values as defaults. ``make base``
 only merged the base run's GDS again, since ``flow/flow.mk`` had changed.
 
+5  Sign-off run full6
+=====================
+
+``make handoff`` and ``make handoff-views`` on route8's ECO database
+built the views (cross-checks passed), and commit 961b375 holds them.
+Run ``full6`` is ``make signoff THREADS=12`` at that commit, in route8's
+checkout (moved on by fast-forwards, no local change). It kept the base
+run and the ECO by their stamps, built the views again, and ran
+``signoff run signoff/saumur_vbr.toml -j 12 --record`` (32 minutes)::
+
+    FAIL  clocks       20 of 24 items passed, 1726 s
+            fail port_skew/func/SS/clk: 0.057428 ns (at most 0.04545), u_ingest/held_data[11]$_DFFE_PP_/CLK at 0.4068, mean 0.3493; 22 of 1006 port registers over
+            fail port_skew/func/TT/clk: 0.049757 ns (at most 0.04545), u_ingest/held_data[11]$_DFFE_PP_/CLK at 0.3134, mean 0.2636; 22 of 1006 port registers over
+    SIGNOFF FAIL saumur_vbr (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, levels, faults, record
+
+The same two items failed in bist mode. Every other check passed, the
+``rtl`` check among them with no note of points left to random cycles
+(the note of ``full5``), and ``rebuilt`` held the committed views to the
+layout. ``make signoff`` stopped at the failure, so the project's own
+checks did not run in it. The figures of ``full6`` are not written into
+``runs/signoff.csv``, which keeps those of the signed-off run ``full5``:
+
+=============================  ==============  ==============
+Figure                         full5 (route7)  full6 (route8)
+=============================  ==============  ==============
+Setup slack, SS                +10.68 ps       +17.28 ps
+Hold slack, FF                 +15.78 ps       +5.77 ps
+Clock pin slew, TT (worst)     41.6 ps         36.7 ps
+Clock skew                     99 ps           132.9 ps
+Port register skew, SS         35 ps           57.4 ps (limit 45.45)
+Placed cells                   90,947          81,640
+Cell area                      12,788.8 um2    11,869.8 um2
+Wire length                    630,194 um      616,264 um
+Static IR drop, VDD            2.27%           2.27%
+Power at full load             160.2 mW        159.7 mW
+=============================  ==============  ==============
+
+The 22 registers over the limit are ``u_ingest/held_data`` port
+registers, all between 55.9 and 57.4 ps after the mean at SS, with the
+next of that array at 39.7 ps: one branch of ``clk_regs``, the one whose
+wire from ``clkbuf_4_4__f_clk_regs`` to ``clkbuf_leaf_7_clk_regs`` took
+26.2 ps at FF in the hold trace of section 4. Neither the tree step nor
+the ECO looked at the port registers' arrivals; route7's tree happened to
+keep them within 35 ps.
+
+Commit bb189ac adds that to the ECO: a trim of the clock of every port
+register further than ``ECO_PORT_SKEW`` (42 ps) from the mean arrival at
+SS, which moves its leaf buffer, then the one above it, one flavour
+towards SL if the register is late (towards R if early), and keeps a
+change only if the register comes nearer the mean, setup stays at the
+floor and hold gets no worse. The tree step itself still does not balance
+port registers; that is where the cause lies.
+

@@ -109,6 +109,12 @@ route8     5b6f2ba  detail route +17.06    0           -13.38    0         0    
                                                                                               on u_gather/ret_data_q
 route8     d80d896  ECO          +17.28    0           -3.83     none      439    81,640      DRT-1231 stop, retry in the
                                                                                               same session; not used
+route8     be4fbcc  ECO round 1  +17.28    0           -3.83     none      0      81,640      new session after the stop;
+                                                                                              FF hold miss at held_data[11]
+route8     0de1916  ECO round 2  +17.28    0           +0.02     none      0      81,640      24 flavour changes, routing
+                                                                                              kept
+full6      961b375  sign-off     +17.28    0           +5.77     none      0      81,640      make signoff on route8; FAIL
+                                                                                              clocks: port skew 57.4 ps
 =========  =======  ===========  ========  ==========  ========  ========  =====  ==========  =============================
 
 2  Records
