@@ -196,13 +196,13 @@ proc eco_vt::port_registers {} {
     set outputs [lmap port [all_outputs] {
         if {[regexp {^test_} [get_full_name $port]]} continue; set port }]
     set registers [dict create]
-    foreach pin [all_fanout -from $inputs -endpoints_only -flat] {
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                        [get_fanin -to $outputs -startpoints_only -flat]] {
         if {[get_property $pin is_port]} continue
-        dict set registers [get_full_name [get_cells -of_objects $pin]] 1
-    }
-    foreach pin [all_fanin -to $outputs -startpoints_only -flat] {
-        if {[get_property $pin is_port]} continue
-        dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+        set cell [get_cells -of_objects $pin]
+        # flip-flops only: macros and clock gates are not port registers
+        if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} continue
+        dict set registers [get_full_name $cell] 1
     }
     return [dict keys $registers]
 }
