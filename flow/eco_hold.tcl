@@ -223,6 +223,7 @@ proc eco_vt::slow_arrival {pin} {
 
 proc eco_vt::port_skew_trim {clock limit setup_floor} {
     variable order
+    eco_vt::worst max
     set arrivals {}
     set clocked [dict create]
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
@@ -250,6 +251,7 @@ proc eco_vt::port_skew_trim {clock limit setup_floor} {
         lassign $item register pin
         set clock_pin $pin
         for {set level 0} {$level < 2} {incr level} {
+            eco_vt::worst max
             set offset [expr {[eco_vt::slow_arrival $clock_pin] - $mean}]
             if {abs($offset) <= $limit} break
             set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -265,15 +267,20 @@ proc eco_vt::port_skew_trim {clock limit setup_floor} {
             if {$other eq ""} continue
             set hold_before [eco_vt::worst min]
             eco_vt::swap $inst $other
+            # the path searches bring the arrivals up to date first
+            set setup [eco_vt::worst max]
+            set hold [eco_vt::worst min]
             set now [expr {[eco_vt::slow_arrival $clock_pin] - $mean}]
-            if {abs($now) >= abs($offset) || [eco_vt::worst max] < $setup_floor ||
-                [eco_vt::worst min] < min(0.0, $hold_before)} {
+            if {abs($now) >= abs($offset) || $setup < $setup_floor || $hold < min(0.0, $hold_before)} {
                 eco_vt::swap $inst $master
+                utl::report [format "eco: %s to %s not kept for %s: %.1f to %.1f ps from the mean, setup %.2f ps, hold %.2f to %.2f ps" \
+                    [get_full_name $inst] $other $register $offset $now $setup $hold_before $hold]
             } else {
                 utl::report [format "eco: %s %s to %s for the clock of port register %s (%.1f to %.1f ps from the mean)" \
                     [get_full_name $inst] $master $other $register $offset $now]
             }
         }
+        eco_vt::worst max
         if {abs([eco_vt::slow_arrival $clock_pin] - $mean) > $limit} { incr left }
     }
     utl::report "eco: $left port registers of $clock still further than $limit ps from the mean"
