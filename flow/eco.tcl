@@ -127,11 +127,19 @@ report_tns -min
 # ----------------------------------------------------------------------------
 # Nets to route again
 # ----------------------------------------------------------------------------
+# A cell that only changed flavour keeps its wires: the flavours share one
+# footprint and pin layout (eco_hold.tcl, Flavour trims).
 set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
+    if {[dict exists $placed $name]} {
+        set before [dict get $placed $name]
+        if {$before eq $now} continue
+        regsub {_ASAP7_75t_(R|L|SL)$} [lindex $before 0] "" cell_before
+        regsub {_ASAP7_75t_(R|L|SL)$} [lindex $now 0] "" cell_now
+        if {$cell_before eq $cell_now && [lrange $before 1 end] eq [lrange $now 1 end]} continue
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
