@@ -41,13 +41,14 @@ also passed, with the lock, the committed views and the record compared
 reciprocal sum as a carry-save tree, so that the `rtl` check can prove
 every register (run `rtl8`), and commit 5b6f2ba lowers the hold repair's
 margin from 25 to 10 ps (run `probe8`). Run `route8` is `make flow` of
-these from a clean checkout; its record is `runs/route8.rst`. Its base run
-routed clean (setup +17.06 ps, four hold misses on port registers, worst
--13.38 ps); its ECO stopped on DRT-1231, and a retry in the same session
-kept 439 routing violations, so that database is not used. Commit be4fbcc
-reruns the ECO in a new session after such a stop; route8's ECO was
-running so at the last commit, and route8 has no hand-off views and no
-sign-off run yet.
+these from a clean checkout; its record is `runs/route8.rst`. Its ECO
+stopped on DRT-1231, routed clean once it ran again in a new session
+(commit be4fbcc), and a second round (commit 0de1916) closed the one hold
+miss that its routing left. Sign-off run `full6`, `make signoff` at commit
+961b375 on route8, passed every check but `clocks`: 22 port registers of
+`u_ingest` came 57.4 ps after the mean clock arrival at SS, over the
+45.45 ps limit. Commits bb189ac to 58582f5 add a trim of those registers'
+clock buffers to the ECO; at the last commit it was running on route8.
 Every figure below is route7's, at commit cc8d851.
 
 ## RTL freeze
@@ -130,31 +131,37 @@ route7 none).
 
 Open:
 
+- Route8 is not signed off: `full6` failed the port registers' clock
+  skew (57.4 ps against 45.45 at SS, 49.8 against 45.45 at TT), on one
+  branch of the `clk_regs` tree behind a 26 ps leaf wire. The tree step
+  does not balance port registers against the mean arrival; the ECO's
+  trim of commit bb189ac mends the symptom by flavour, not that cause.
 - The hold repair after the tree stopped at its 5% area limit (RSZ-0064)
   in route7: 10,399 of route6's 11,015 HB4 hold cells fed the SI pins of
   the 11,915 scan flops, whose direct hops have less hold slack at FF than
-  the 25 ps margin. At 10 ps (commit 5b6f2ba) route7's placement took
-  2,360 delay cells and +1.0% area (run `probe8`); route8 is not yet
-  signed off.
+  the 25 ps margin. At 10 ps (commit 5b6f2ba) route8's tree step repaired
+  2,118 endpoints for +0.8% area, and `full6` read +5.77 ps of hold at FF;
+  route8 is not signed off.
 - Setup at SS is +10.68 ps in `full5`, against +21.5 ps in `full4`; route7
-  lost 9.4 ps between global and detailed routing.
+  lost 9.4 ps between global and detailed routing. Route8 read +17.28 ps
+  in `full6`, 4.8 ps under its global route.
 - The `rtl` check passes, but in `full5` 39 of its 37,975 compare points
   (`u_lane0.estimate_p6[*]` and others) rest on 20,000 random cycles rather
-  than on a proof (38 in `full4`). On the RTL of commit 453bbdd the check
-  proved all 11,926 registers of the synthesized netlist (run `rtl8`); the
-  routed netlist of route8 is not yet judged.
+  than on a proof (38 in `full4`). On route8's routed netlist, with the
+  RTL of commit 453bbdd, the check passed in `full6` with no such note;
+  route8 is not signed off.
 - Route8's ECO stopped on DRT-1231 at `u_gather/queue_entry[10][41]`'s SE
   pin, a flop whose neighbourhood the ECO had not changed, as route3's did
   at another flop of the same array. A retry in the same session started
   from the stopped routing and kept 439 violations through 64 iterations.
   Since commit be4fbcc the stage fails on any routing violation, and
   after a DRT-1231 stop `flow/flow.mk` runs it again in a new session
-  with every net of the pin's instance rerouted. The cause of the lost
-  access point is not found (`runs/route8.rst`, section 4).
-- Up to commit d5f64be the ECO's input stamp held the base run's stamp by
-  its absolute path, so a checkout in another folder ran the ECO again;
-  `scripts/stamp.py` now counts paths below the root from the root, and
-  route8 is the first run stamped so.
+  with every net of the pin's instance rerouted; route8's ECO routed clean
+  so. The cause of the lost access point is not found
+  (`runs/route8.rst`, section 4).
+- Up to commit 58582f5 the ECO rerouted every net of a cell whose flavour
+  had changed, clock nets of trimmed clock buffers among them; route8's
+  first round did so.
 
 The project's own checks on route7's database: `make signoff` ran them
 after `full5` and all four passed (scan shift through the eight chains,
