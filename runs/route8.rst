@@ -300,3 +300,39 @@ change only if the register comes nearer the mean, setup stays at the
 floor and hold gets no worse. The tree step itself still does not balance
 port registers; that is where the cause lies.
 
+6  Second round with the port-skew trim
+=======================================
+
+The second round ran again on the first round's result (its database,
+SDC and parasitics restored as the round's input), at commits bb189ac to
+58582f5. The first try stopped at once: OpenROAD has no ``all_fanout``,
+and the port registers are now found with ``get_fanout`` and
+``get_fanin`` (commit a94b8bc). The second read the arrivals before the
+timer had been brought up to date after a change, saw no change gain, and
+kept none (commit d4aac27 reads them after a path search). The third
+found the same 1,006 port registers as sign-off and kept three changes::
+
+    eco: 1006 port registers of clk, 22 further than 42.0 ps from the mean arrival 378.2 ps at SS
+    eco: clkbuf_leaf_7_clk_regs BUFx16f_ASAP7_75t_R to BUFx16f_ASAP7_75t_L for the clock of port register u_ingest/held_data[11]$_DFFE_PP_ (59.5 to 44.8 ps from the mean)
+    eco: clkbuf_4_4__f_clk_regs BUFx16f_ASAP7_75t_R to BUFx16f_ASAP7_75t_L for the clock of port register u_ingest/held_data[11]$_DFFE_PP_ (44.8 to 35.1 ps from the mean)
+    eco: clkbuf_leaf_6_clk_regs BUFx16f_ASAP7_75t_R to BUFx16f_ASAP7_75t_L for the clock of port register u_ingest/held_data[13]$_DFFE_PP_ (48.6 to 34.5 ps from the mean)
+    eco: 0 port registers of clk still further than 42 ps from the mean
+
+The ECO's mean (378.2 ps) is not sign-off's (349.3 ps): the offsets, not
+the arrivals, are what the trim compares. After the other trims the round
+still counted one hold endpoint below zero, so it went on to the repair,
+which placed two hold buffers, and to detailed routing. It also rerouted
+every net of each cell whose flavour had changed, clock nets among them;
+it was stopped there, and commit 58582f5 keeps the wires of a cell that
+only changes flavour. The fourth try touched 11 nets::
+
+    eco: 1 pins of earlier DRT-1231 stops, their instances' nets rerouted
+    eco: 11 nets touched, 5 wires removed
+
+Two lines of the round's log disagree with each other and are not
+explained: the hold trim of the capture clock reported
+``clkbuf_leaf_7_clk_regs`` as ``BUFx16f_ASAP7_75t_R`` after the port-skew
+trim had moved it to ``_L``, and the round's summary read hold -3.83 ps,
+the figure from before the round, where that trim had just reported
++9.96 ps at the same endpoint. The routed result and sign-off decide.
+
