@@ -336,3 +336,14 @@ trim had moved it to ``_L``, and the round's summary read hold -3.83 ps,
 the figure from before the round, where that trim had just reported
 +9.96 ps at the same endpoint. The routed result and sign-off decide.
 
+The fourth try passed the point of the first round's stop and routed
+clean in 6 iterations and 51 minutes, at 36.9 GB::
+
+    [INFO DRT-0199]   Number of violations = 116.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: detailed route left no violation
+
+Its final report read setup +16.84 ps at SS and hold +3.50 ps at FF
+(``u_shade/attr_data[238]``), with no endpoint below zero.
+

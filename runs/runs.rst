@@ -115,6 +115,8 @@ route8     0de1916  ECO round 2  +17.28    0           +0.02     none      0    
                                                                                               kept
 full6      961b375  sign-off     +17.28    0           +5.77     none      0      81,640      make signoff on route8; FAIL
                                                                                               clocks: port skew 57.4 ps
+route8     58582f5  ECO round 2  +16.84    0           +3.50     none      0      81,643      port-skew trim of three clock
+                                                                                              buffers, 2 hold buffers
 =========  =======  ===========  ========  ==========  ========  ========  =====  ==========  =============================
 
 2  Records
