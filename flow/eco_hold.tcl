@@ -54,10 +54,16 @@ proc eco_vt::slack {pin side} {
 }
 
 # Cells on a path's data side, with the flavours that they may take
+# With propagated clocks a path's pins begin with its launch clock's tree.
+# Those buffers are the clock trims' (route8: the data-side hold trim took
+# back the port-skew trim's three changes), so cells that drive a clock
+# net are left out.
 proc eco_vt::path_cells {path_end} {
     set found {}
     foreach pin [[$path_end path] pins] {
         if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} continue
         set inst [$pin instance]
         set master [get_property $inst ref_name]
         if {[eco_vt::flavour $master] eq ""} continue
