@@ -347,3 +347,26 @@ clean in 6 iterations and 51 minutes, at 36.9 GB::
 Its final report read setup +16.84 ps at SS and hold +3.50 ps at FF
 (``u_shade/attr_data[238]``), with no endpoint below zero.
 
+7  Sign-off run full7
+=====================
+
+``make handoff`` and ``make handoff-views`` on that database built the
+views, committed at e50c26b. Run ``full7`` is ``make signoff THREADS=12``
+at that commit in route8's checkout. It failed the same items as
+``full6``, by a little more::
+
+    FAIL  clocks       20 of 24 items passed, 1726 s
+            fail port_skew/func/SS/clk: 0.058037 ns (at most 0.04545), u_ingest/held_data[11]$_DFFE_PP_/CLK at 0.4078, mean 0.3498; 22 of 1006 port registers over
+            fail port_skew/func/TT/clk: 0.050334 ns (at most 0.04545), u_ingest/held_data[11]$_DFFE_PP_/CLK at 0.3145, mean 0.2641; 22 of 1006 port registers over
+
+A read of the final database found the three clock buffers in the R
+flavour, as in the first round's result; the port-skew trim had moved
+them to L. The data-side hold trim, which runs after it, takes its
+candidates from a path's pins, and with propagated clocks those begin
+with the launch clock's tree: for paths that the ``held_data`` registers
+launch, it slowed the same buffers back, which gains hold there. That
+also explains the two lines of section 6 that disagreed. Commit 2c4c547
+leaves every cell that drives a clock net out of the trims' candidates;
+it has not been run, so whether the second round then keeps the three
+changes, and what hold does after them, is not known.
+

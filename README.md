@@ -48,8 +48,10 @@ miss that its routing left. Sign-off run `full6`, `make signoff` at commit
 961b375 on route8, passed every check but `clocks`: 22 port registers of
 `u_ingest` came 57.4 ps after the mean clock arrival at SS, over the
 45.45 ps limit. Commits bb189ac to 58582f5 add a trim of those registers'
-clock buffers to the ECO; at the last commit it was running on route8.
-Every figure below is route7's, at commit cc8d851.
+clock buffers to the ECO; run again on route8, its three changes were
+taken back by the data-side hold trim that follows it, and sign-off run
+`full7` (commit e50c26b) failed the same items at 58.0 ps. Commit 2c4c547
+keeps the trims off the clock tree and has not been run. Every figure below is route7's, at commit cc8d851.
 
 ## RTL freeze
 
@@ -131,11 +133,13 @@ route7 none).
 
 Open:
 
-- Route8 is not signed off: `full6` failed the port registers' clock
-  skew (57.4 ps against 45.45 at SS, 49.8 against 45.45 at TT), on one
+- Route8 is not signed off: `full6` and `full7` failed the port
+  registers' clock skew (57.4 and 58.0 ps against 45.45 at SS), on one
   branch of the `clk_regs` tree behind a 26 ps leaf wire. The tree step
   does not balance port registers against the mean arrival; the ECO's
-  trim of commit bb189ac mends the symptom by flavour, not that cause.
+  trim of commit bb189ac mends the symptom by flavour, not that cause, and
+  its fix of commit 2c4c547 has not been run (`runs/route8.rst`,
+  sections 5 to 7).
 - The hold repair after the tree stopped at its 5% area limit (RSZ-0064)
   in route7: 10,399 of route6's 11,015 HB4 hold cells fed the SI pins of
   the 11,915 scan flops, whose direct hops have less hold slack at FF than
@@ -178,12 +182,14 @@ macro models without their access counters, which Icarus cannot read.
 the ECO stage, the GDS, the abstract LEF, Liberty models at the slow and
 fast corners (one session a corner, without the clock ports' driving
 cells), the netlists with and without supply pins, the SPEF and the SDC of
-each mode (`doc/integration.rst`). It ran on run `route7` and its
-cross-checks passed; on the fast model every clock-to-output is shorter
-than on the slow one. The LEF and the two Liberty models are committed in
-`views/` (`make handoff-views`), each naming its generator, and sign-off
-holds them to the layout under `[[rebuilt]]`; `make signoff` builds them
-before its run.
+each mode (`doc/integration.rst`). It ran on runs `route7` and `route8`
+and its cross-checks passed; on the fast model every clock-to-output is
+shorter than on the slow one. The LEF and the two Liberty models are
+committed in `views/` (`make handoff-views`), each naming its generator,
+and sign-off holds them to the layout under `[[rebuilt]]`; `make signoff`
+builds them before its run. The committed views are route8's (commit
+e50c26b, the database of `full7`), which is not signed off; route7's,
+which release 1.1 carries, are those of commit cc8d851.
 
 ## Release 1.1
 
