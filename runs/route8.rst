@@ -352,8 +352,9 @@ Its final report read setup +16.84 ps at SS and hold +3.50 ps at FF
 
 ``make handoff`` and ``make handoff-views`` on that database built the
 views, committed at e50c26b. Run ``full7`` is ``make signoff THREADS=12``
-at that commit in route8's checkout. It failed the same items as
-``full6``, by a little more::
+at that commit in route8's checkout. It read setup +16.84 ps at SS and
+hold +3.50 ps at FF, and failed the same items as ``full6``, by a little
+more::
 
     FAIL  clocks       20 of 24 items passed, 1726 s
             fail port_skew/func/SS/clk: 0.058037 ns (at most 0.04545), u_ingest/held_data[11]$_DFFE_PP_/CLK at 0.4078, mean 0.3498; 22 of 1006 port registers over

@@ -117,7 +117,7 @@ full6      961b375  sign-off     +17.28    0           +5.77     none      0    
                                                                                               clocks: port skew 57.4 ps
 route8     58582f5  ECO round 2  +16.84    0           +3.50     none      0      81,643      port-skew trim of three clock
                                                                                               buffers, 2 hold buffers
-full7      e50c26b  sign-off     see note  none        see note  none      none   81,643      make signoff on route8; FAIL
+full7      e50c26b  sign-off     +16.84    0           +3.50     none      0      81,643      make signoff on route8; FAIL
                                                                                               clocks: port skew 58.0 ps;
                                                                                               the trim was undone
 =========  =======  ===========  ========  ==========  ========  ========  =====  ==========  =============================
