@@ -166,6 +166,10 @@ Open:
 - Up to commit 58582f5 the ECO rerouted every net of a cell whose flavour
   had changed, clock nets of trimmed clock buffers among them; route8's
   first round did so.
+- The ECO's guard that fails the stage on any marker left in the router's
+  report (commit be4fbcc) has not yet been seen to fail on a bad input;
+  the in-session retry of section 4 of `runs/route8.rst`, which left 439
+  markers, ran before it existed.
 
 The project's own checks on route7's database: `make signoff` ran them
 after `full5` and all four passed (scan shift through the eight chains,
