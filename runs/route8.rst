@@ -368,6 +368,17 @@ with the launch clock's tree: for paths that the ``held_data`` registers
 launch, it slowed the same buffers back, which gains hold there. That
 also explains the two lines of section 6 that disagreed. Commit 2c4c547
 leaves every cell that drives a clock net out of the trims' candidates;
-it has not been run, so whether the second round then keeps the three
-changes, and what hold does after them, is not known.
+The second round ran once more with it (commit 2c4c547, the first
+round's result restored as its input, ``make eco-round2``). The port-skew
+trim made the same three changes, nothing took them back, and with no
+cell added the routing was kept::
+
+    eco: 0 port registers of clk still further than 42 ps from the mean
+    eco: 23 flavour changes; 0 clock pins over 57 ps at TT, 0 over 59 ps; setup 15.84 ps, hold 0.24 ps; 0 setup and 0 hold endpoints below zero
+    eco: flavour changes only, no cell moved or added, the routing is kept
+
+Its final report read setup +15.84 ps at SS and hold +0.24 ps at FF, and
+a read of the database found the three buffers in the L flavour. No
+sign-off run has judged that database: the views, ``make signoff`` and the
+project's own checks on it are still to run.
 

@@ -120,6 +120,8 @@ route8     58582f5  ECO round 2  +16.84    0           +3.50     none      0    
 full7      e50c26b  sign-off     +16.84    0           +3.50     none      0      81,643      make signoff on route8; FAIL
                                                                                               clocks: port skew 58.0 ps;
                                                                                               the trim was undone
+route8     2c4c547  ECO round 2  +15.84    0           +0.24     none      0      81,640      port-skew trim kept, flavour
+                                                                                              changes only; not signed off
 =========  =======  ===========  ========  ==========  ========  ========  =====  ==========  =============================
 
 2  Records

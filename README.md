@@ -51,7 +51,9 @@ miss that its routing left. Sign-off run `full6`, `make signoff` at commit
 clock buffers to the ECO; run again on route8, its three changes were
 taken back by the data-side hold trim that follows it, and sign-off run
 `full7` (commit e50c26b) failed the same items at 58.0 ps. Commit 2c4c547
-keeps the trims off the clock tree and has not been run. Every figure below is route7's, at commit cc8d851.
+keeps the trims off the clock tree; with it the second round kept the
+three changes and the routing (setup +15.84 ps, hold +0.24 ps in the
+flow's final report), and no sign-off run has judged that database yet. Every figure below is route7's, at commit cc8d851.
 
 ## RTL freeze
 
@@ -137,9 +139,10 @@ Open:
   registers' clock skew (57.4 and 58.0 ps against 45.45 at SS), on one
   branch of the `clk_regs` tree behind a 26 ps leaf wire. The tree step
   does not balance port registers against the mean arrival; the ECO's
-  trim of commit bb189ac mends the symptom by flavour, not that cause, and
-  its fix of commit 2c4c547 has not been run (`runs/route8.rst`,
-  sections 5 to 7).
+  trim of commit bb189ac mends the symptom by flavour, not that cause.
+  With commit 2c4c547 the trim's changes stay in the database, which no
+  sign-off run has judged yet (`runs/route8.rst`, sections 5 to 7). The
+  flow's final report keeps only 0.24 ps of hold at FF on it.
 - The hold repair after the tree stopped at its 5% area limit (RSZ-0064)
   in route7: 10,399 of route6's 11,015 HB4 hold cells fed the SI pins of
   the 11,915 scan flops, whose direct hops have less hold slack at FF than
