@@ -378,7 +378,13 @@ cell added the routing was kept::
     eco: flavour changes only, no cell moved or added, the routing is kept
 
 Its final report read setup +15.84 ps at SS and hold +0.24 ps at FF, and
-a read of the database found the three buffers in the L flavour. No
-sign-off run has judged that database: the views, ``make signoff`` and the
-project's own checks on it are still to run.
+a read of the database found the three buffers in the L flavour. The
+``clocks`` check alone on it (``signoff run ... --only clocks -j 12``, its
+own output folder) passed::
+
+    PASS  clocks       24 of 24 items passed, 1352 s
+    SIGNOFF PARTIAL saumur_vbr (not signed off): 1 passed; not run: lock, design, bench, ...
+
+That is not a sign-off: the views, the whole ``make signoff`` and the
+project's own checks on that database are still to run.
 

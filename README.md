@@ -53,7 +53,8 @@ taken back by the data-side hold trim that follows it, and sign-off run
 `full7` (commit e50c26b) failed the same items at 58.0 ps. Commit 2c4c547
 keeps the trims off the clock tree; with it the second round kept the
 three changes and the routing (setup +15.84 ps, hold +0.24 ps in the
-flow's final report), and no sign-off run has judged that database yet. Every figure below is route7's, at commit cc8d851.
+flow's final report), and the `clocks` check alone passed on it; no
+whole sign-off run has judged that database yet. Every figure below is route7's, at commit cc8d851.
 
 ## RTL freeze
 
