@@ -41,7 +41,7 @@ early: place
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: check place early
+ci: check place early own-route-guard-bad
 	python3 scripts/check_floorplan.py $(PLACED_ODB)
 
 # ----------------------------------------------------------------------------

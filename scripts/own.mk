@@ -7,7 +7,7 @@ OWN_ODB     ?= $(firstword $(wildcard $(OWN_RESULTS)/6_final.odb) $(OWN_RESULTS)
 OWN_WORK    := $(CURDIR)/build/own
 
 .PHONY: own-checks own-checks-bad own-scan own-scan-bad own-xprop own-xprop-bad \
-        own-power own-power-bad own-vt own-vt-bad ir-picture
+        own-power own-power-bad own-vt own-vt-bad own-route-guard-bad ir-picture
 
 own-checks: own-scan own-xprop own-power own-vt
 
@@ -18,7 +18,7 @@ ir-picture:
 	python3 scripts/ir_picture.py $(IR_FOLDER) doc/images/saumur_vbr_ir.png
 
 # Each bad case must fail, so its failure is the target's success.
-own-checks-bad: own-scan-bad own-xprop-bad own-power-bad own-vt-bad
+own-checks-bad: own-scan-bad own-xprop-bad own-power-bad own-vt-bad own-route-guard-bad
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -63,3 +63,17 @@ own-vt:
 
 own-vt-bad:
 	! python3 scripts/vt_share.py tests/cases/vt_bad.v
+
+# ----------------------------------------------------------------------------
+# The ECO's routing guard (flow/eco.tcl): it must stop on a report with
+# markers and on a missing report, and pass an empty one.
+# ----------------------------------------------------------------------------
+ROUTE_GUARD = openroad -no_init -no_splash -exit tests/cases/route_guard.tcl
+
+own-route-guard-bad:
+	mkdir -p $(OWN_WORK)
+	rm -f $(OWN_WORK)/route_drc_missing.rpt
+	: > $(OWN_WORK)/route_drc_empty.rpt
+	! ROUTE_GUARD_RPT=tests/cases/route_drc_bad.rpt $(ROUTE_GUARD)
+	! ROUTE_GUARD_RPT=$(OWN_WORK)/route_drc_missing.rpt $(ROUTE_GUARD)
+	ROUTE_GUARD_RPT=$(OWN_WORK)/route_drc_empty.rpt $(ROUTE_GUARD)
