@@ -184,7 +184,11 @@ proc eco_vt::hold_clock_trim {setup_floor} {
 # ----------------------------------------------------------------------------
 # Sign-off holds the clock arrival of every register next to a port to 5%
 # of the period (45.45 ps) from the mean arrival of the clock's registers,
-# at each corner. Route8's tree left 22 of u_ingest's held_data registers
+# at each corner. Both are taken as sign-off's SDC helper takes them: a
+# pin's arrival midway between its early and late latency, and the mean
+# from mean_clock_arrival (/opt/signoff/sdc.tcl), which leaves macros and
+# clock gates out. Up to commit c4e24c5 the trim used late latencies and a
+# mean over every clock pin, 29 ps above sign-off's on route8. Route8's tree left 22 of u_ingest's held_data registers
 # 57 ps late at SS, behind one long leaf wire. A port register further
 # than limit (ps, slow corner) from the mean has its leaf buffer, then the
 # buffer above it, moved one flavour towards SL if late or towards R if
@@ -220,26 +224,47 @@ proc eco_vt::clock_pin_of {register} {
     return ""
 }
 
-# Slow-corner arrival (ps) at a clock pin, or "" where none
+# Slow-corner arrival (ps) of a clock pin's rising edge, midway between
+# its early and late latency, or "" where either is missing
 proc eco_vt::slow_arrival {pin} {
-    set found [clock_pin_latencies $pin]
-    if {![dict exists $found slow]} { return "" }
-    return [dict get $found slow]
+    set vertex [lindex [$pin vertices] 0]
+    set found [dict create]
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ (\S+) } [$path tag] -> corner] || $corner ne "slow"} continue
+            set arrival [expr {[$path arrival] * 1e12}]
+            if {![dict exists $found $side]} {
+                dict set found $side $arrival
+            } else {
+                dict set found $side [tcl::mathfunc::$side $arrival [dict get $found $side]]
+            }
+        }
+        $paths finish
+    }
+    if {[dict size $found] != 2} { return "" }
+    return [expr {([dict get $found min] + [dict get $found max]) / 2.0}]
+}
+
+# Mean arrival (ps) of the clock's registers at the slow corner, from
+# sign-off's SDC helper, in seconds whatever the session's unit
+proc eco_vt::mean_arrival {clock} {
+    if {[info commands ::mean_clock_arrival] eq ""} { source /opt/signoff/sdc.tcl }
+    set mean [sta::time_ui_sta [mean_clock_arrival $clock slow]]
+    if {$mean <= 0} { error "eco: no mean arrival of $clock at the slow corner" }
+    return [expr {$mean * 1e12}]
 }
 
 proc eco_vt::port_skew_trim {clock limit setup_floor} {
     variable order
     eco_vt::worst max
-    set arrivals {}
     set clocked [dict create]
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-        set arrival [eco_vt::slow_arrival $pin]
-        if {$arrival eq ""} continue
-        lappend arrivals $arrival
         dict set clocked [get_full_name $pin] 1
     }
-    if {![llength $arrivals]} { error "eco: no register clocked by $clock has an arrival" }
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {![dict size $clocked]} { error "eco: no register is clocked by $clock" }
+    set mean [eco_vt::mean_arrival $clock]
     set ports [eco_vt::port_registers]
     set checked 0
     set off {}
