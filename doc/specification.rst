@@ -242,15 +242,15 @@ half of that sum, near 290 cycles. The testbench measures the period as
 The block holds 14 single-port SRAM macros. No macro has a write mask, and
 read data is valid only in the cycle after the read.
 
-=====================================  ===============  =====  ========================
-Instances                              Macro            Words  Use
-=====================================  ===============  =====  ========================
-``u_ingest/u_buf0``, ``u_buf1``        fakeram7_64x256  64     run buffers
-``u_lane0/u_desc``, ``u_lane1/u_desc`` fakeram7_64x256  64     descriptor copies
-``u_expand/u_map0``, ``u_map1``        fakeram_256x64   256    pixel maps, slot A and B
-``u_gather/u_bank0`` to ``u_bank3``    fakeram_256x64   256    bank half A
-``u_gather/u_bank4`` to ``u_bank7``    fakeram_256x64   256    bank half B
-=====================================  ===============  =====  ========================
+======================================  ===============  =====  ========================
+Instances                               Macro            Words  Use
+======================================  ===============  =====  ========================
+``u_ingest/u_buf0``, ``u_buf1``         fakeram7_64x256  64     run buffers
+``u_lane0/u_desc``, ``u_lane1/u_desc``  fakeram7_64x256  64     descriptor copies
+``u_expand/u_map0``, ``u_map1``         fakeram_256x64   256    pixel maps, slot A and B
+``u_gather/u_bank0`` to ``u_bank3``     fakeram_256x64   256    bank half A
+``u_gather/u_bank4`` to ``u_bank7``     fakeram_256x64   256    bank half B
+======================================  ===============  =====  ========================
 
 A macro is enabled only in a cycle in which it is written or in which it is
 read and the data is used. The accesses are listed below.

@@ -2,9 +2,9 @@
 .. placement.rst  Floorplan and placed timing
 .. ============================================================================
 
-==============================
+===============================
 Record: floorplan and placement
-==============================
+===============================
 
 1  Runs
 =======

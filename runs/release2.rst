@@ -61,7 +61,7 @@ only the macro with the fault was reported failing. The three seeded runs
 of the same test printed the same check lines.
 
 2  Reset sweep on the final netlist
-==================================
+===================================
 
 The reset sweep (``test=reset_sweep``) passed on the final netlist from
 three random starts and from all ones; the run with all ones ended:

@@ -88,7 +88,7 @@ check with the bump sources of ``flow/bumps.py`` was not run.
   balanced at both corners to come within 30 ps of the mean.
 
 6  Sign-off run layout2
-======================
+=======================
 
 ``signoff run signoff/saumur_vbr.toml --only timing,macros,routing`` on the
 routed database passed macros, parasitics, corners, routing, exceptions,

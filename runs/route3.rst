@@ -161,7 +161,7 @@ hold -4.35 ps at FF over four endpoints (-6.89 ps in all)::
     u_ingest/u_buf1/u_ram/wd_in[82] (fakeram7_64x256)  381.14  380.82   -0.32 (VIOLATED)
 
 6  ECO
-=====
+======
 
 The ECO read the base run's SPEF at both corners. ``eco_clock.tcl`` found
 28 clock pins (registers, clock gates and SRAMs) over 55 ps at SS and split

@@ -24,19 +24,19 @@ the leaf buffer's cell, placed beside the clock pin and fed from the net
 above that leaf. The tree builder's sinks were also reclustered. Probes on
 route4's placement (tree only, placement parasitics, slow corner) read:
 
-=========================  ============  ============  ============
-Probe                      Branch means  Worst SRAM    SRAM clock
-                           (ps)          against its   pins
-                                         branch (ps)
-=========================  ============  ============  ============
-16 sinks, 25 um, BUFx12f   393 to 448    +77 (bank5)   on leaves
+==========================  ============  ============  ============
+Probe                       Branch means  Worst SRAM    SRAM clock
+                            (ps)          against its   pins
+                                          branch (ps)
+==========================  ============  ============  ============
+16 sinks, 25 um, BUFx12f    393 to 448    +77 (bank5)   on leaves
 to BUFx24, balanced levels
-stock clusters, BUFx24     392 to 457    +68 (buf0)    own buffers
-12 sinks, 20 um, BUFx8 to  372 to 435    +53 (buf0)    own buffers
+stock clusters, BUFx24      392 to 457    +68 (buf0)    own buffers
+12 sinks, 20 um, BUFx8 to   372 to 435    +53 (buf0)    own buffers
 BUFx16f (chosen)
-16 sinks, 25 um, BUFx12f   381 to 449    +53 (buf0)    own buffers
+16 sinks, 25 um, BUFx12f    381 to 449    +53 (buf0)    own buffers
 and BUFx16f
-=========================  ============  ============  ============
+==========================  ============  ============  ============
 
 No clock pin of any probe was over 50 ps with placement parasitics. The
 chosen tree has leaves of at most 12 sinks within 20 um, which keeps a
@@ -105,7 +105,7 @@ SRAM address pins on the macros' left edge) went from 14.3 fF and 119 ps
 of slew to 19.3 fF and 165 ps. The next stages' delays follow the slew.
 
 5  Detailed routing and sign-off run full3
-=========================================
+==========================================
 
 Detailed routing took 2 h 05 min on 8 threads (peak 34.2 GB) and ended
 with no violation. The final report read setup +27.7 ps and hold +3.45 ps

@@ -163,7 +163,7 @@ cells and route again (about as long as the base run's detailed route).
 That ECO has not been run.
 
 5  Sign-off run full4
-====================
+=====================
 
 Run ``full4`` judged route5's ECO database (run ``eco5``) whole, in all
 three modes, from a clean checkout of commit 81c257d, at 10 jobs in 37

@@ -1,6 +1,6 @@
-==================================================
+====================================================
 Run route7: reset sweep fix and the tree's own fixes
-==================================================
+====================================================
 
 Run ``route7`` is ``make flow`` from a clean checkout of commit 45a4300,
 in an empty build folder, then ``make signoff`` from a clean checkout of
