@@ -2,9 +2,9 @@
 .. route8.rst  Record of run route8: the lane's sum and the hold margin
 .. ============================================================================
 
-==================================================
+=====================================================
 Run route8: the lane's carry-save sum and hold margin
-==================================================
+=====================================================
 
 Run ``route8`` is ``make flow`` from a clean checkout of commit 5b6f2ba,
 in an empty build folder. Two changes lead to it, each tried first on its
@@ -388,3 +388,176 @@ own output folder) passed::
 That is not a sign-off: the views, the whole ``make signoff`` and the
 project's own checks on that database are still to run.
 
+
+8  Sign-off run full8
+=====================
+
+``make handoff`` and ``make handoff-views`` on the database of section 7
+built the views (cross-checks passed), committed at c4e24c5. Run
+``full8`` is ``make signoff THREADS=12`` at that commit in route8's
+checkout, which kept the base run and the ECO by their stamps::
+
+    PASS  slack        54 of 54 items passed, 572 s
+    PASS  clocks       24 of 24 items passed, 1431 s
+    PASS  rtl          6 of 6 items passed, 1556 s
+    PASS  drc          3 of 3 items passed, 1567 s
+    SIGNOFF PASS saumur_vbr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The project's own checks then ran in the same target and passed (SCAN,
+XPROP, POWER and VT PASS; status 0). From the main checkout on the same
+database, ``make power-reports`` passed (idle 8.9% of full) and
+``make own-checks-bad`` failed every bad input as it must, the routing
+guard's among them (commit 97c9508).
+
+The margins that it signs off are thin, and both sit on one register::
+
+    setup/func/SS   0.004043 ns, run_valid to u_ingest/held_data[53]$_DFFE_PP_/D
+    hold/func/FF    0.000242 ns, u_ingest/held_data[53]$_DFFE_PP_/QN to u_ingest/u_buf1/u_ram/wd_in[53]
+    port_skew/func/SS/clk 0.035429 ns (at most 0.04545), u_ingest/held_data[11]$_DFFE_PP_/CLK at 0.3846, mean 0.3492
+
+The port-skew trim clocks the ``held_data`` registers about 23 ps
+earlier than in ``full7``; the input path from ``run_valid`` and the hold
+path into the run buffer's ``wd_in`` pay for it. Hold at FF keeps the
+SDC's 8 ps of hold uncertainty and the 5% early and late derates on top of
+the 0.24 ps. The run's figures are not written into ``runs/signoff.csv``,
+for the reason that section 9 gives.
+
+=============================  ==============  ==============
+Figure                         full7           full8
+=============================  ==============  ==============
+Setup slack, SS                +16.84 ps       +4.04 ps
+Hold slack, FF                 +3.50 ps        +0.24 ps
+Port register skew, SS         58.0 ps         35.4 ps (limit 45.45)
+Clock pin slew, TT (worst)     36.7 ps         36.7 ps
+Clock skew                     133.8 ps        112.5 ps
+Static IR drop, VDD            2.27%           2.27%
+Power at full load             159.7 mW        159.7 mW
+=============================  ==============  ==============
+
+9  Cause of the port registers' skew
+====================================
+
+A probe session (OpenROAD, the slow corner alone, the flow's SDC of each
+stage, ``estimate_parasitics -placement`` after the tree and the base
+run's SPEF after routing) read the port registers' clock arrivals at
+three points of route8:
+
+- after the tree step (``4_cts.odb``), the ``held_data`` registers were
+  the latest, 41 to 42 ps after the mean of late latencies (399.0 ps);
+- after the base run's routing (``6_final.odb`` of the base), the
+  latest was 27.6 ps after the mean, and with sign-off's own measure
+  (``mean_clock_arrival`` of its SDC helper, a pin taken midway between
+  its early and late latency) ``held_data[11]`` was at 375.5 ps against
+  a mean of 347.9 ps, the same 27.6 ps;
+- in the ECO's first round the three clock buffers of that branch
+  changed flavour, read from the databases::
+
+      clkbuf_leaf_7_clk_regs, clkbuf_leaf_6_clk_regs, clkbuf_4_4__f_clk_regs
+      base 6_final.odb and ECO input 5_0_base.odb   BUFx16f_ASAP7_75t_L
+      first round's result 5_5_round1.odb           BUFx16f_ASAP7_75t_R
+
+  No line of the first round's log names them: the data-side hold trim,
+  which changes cells without a line each, took them from the launch
+  clock's side of hold paths that ``held_data`` starts, up to commit
+  2c4c547. That slowed the branch and left the registers 57 to 58 ps
+  late in ``full6`` and ``full7``.
+
+So the tree step left the port registers within the limit, and the
+cause of ``full6`` and ``full7`` was the ECO's hold trim on the clock
+tree, which commit 2c4c547 removes. Section 5's reading that the cause
+lay in the tree step was wrong.
+
+The probe found a second fault, in the port-skew trim itself. It took a
+register's late latency and the mean of late latencies over every clock
+pin of ``clk``, the SRAMs' included, while sign-off takes each pin midway
+between early and late (the 5% derates and the early and late slews set
+them 30 to 70 ps apart) and leaves macros and clock gates out. On the
+database of ``full8`` the trim's mean was 378.2 ps and sign-off's
+349.2 ps, and it saw ``held_data[11]`` 6 ps from the mean where sign-off
+read +35.4 ps. Commit 33a4137 measures as sign-off does; the same probe
+with it read 349.22 ps and +35.4 ps on that database.
+
+The database of ``full8`` also does not follow from one commit: its first
+round ran at commit be4fbcc and its second at 2c4c547, and the ECO's
+stamp names only the second. A clean checkout's ``make signoff`` would run
+the first round again with 2c4c547's hold trim. Route8's whole ECO, both
+rounds, therefore runs again at commit 33a4137 (section 10).
+
+The detailed router's source (OpenROAD, ``FlexDRWorker::initNet_term_helper``)
+raises DRT-1231 when none of a pin's access points lies inside the
+routing worker's box, after it has taken the pin into a net of that
+worker. That fits a pin with one access point (section 4) on a net that
+the ECO reroutes; which net took ``u_gather/queue_entry[10][41]``'s
+flop into a worker without its point is still not found.
+
+10  The ECO again, both rounds at commit 33a4137
+================================================
+
+``make eco`` in route8's checkout at commit 33a4137 kept the base run by
+its stamp and ran both rounds again on it, from the base run's routed
+database and parasitics, in 70 minutes on 8 threads. The first round's
+port-skew trim now read the registers as sign-off does, and found
+nothing to do; its hold trim left the clock tree alone, and the clock trim
+took four leaf and branch buffers of ``u_gather``'s return registers and
+the two run buffers' SRAM clock buffers to SL for hold::
+
+    eco: 1006 port registers of clk, 0 further than 42.0 ps from the mean arrival 347.9 ps at SS
+    eco: 58 flavour changes; 0 clock pins over 57 ps at TT, 0 over 59 ps; setup 17.06 ps, hold -4.91 ps; 0 setup and 1 hold endpoints below zero
+    [INFO RSZ-0038] Inserted 5 buffers in 3 nets.
+    [INFO RSZ-0032] Inserted 23 hold buffers.
+    eco: 59 nets touched, 31 wires removed
+
+Its repair ended at setup +17.06 ps and hold +6.02 ps. The route, with
+the pin of section 4's stop in the list of rerouted instances, passed
+without a DRT-1231 stop and ended clean (215, 142, 142 and 0 violations).
+The second round, on the first round's routed result and its own
+parasitics, made 8 flavour changes, moved and added no cell and kept the
+routing::
+
+    eco: 1006 port registers of clk, 0 further than 42.0 ps from the mean arrival 349.0 ps at SS
+    eco: 8 flavour changes; 0 clock pins over 57 ps at TT, 0 over 59 ps; setup 17.27 ps, hold 5.09 ps; 0 setup and 0 hold endpoints below zero
+    eco: flavour changes only, no cell moved or added, the routing is kept
+
+The flow's final report read setup +17.27 ps at SS and hold +5.09 ps at
+FF, with 81,647 standard cells besides taps, fill and macros. ``make
+handoff`` and ``make handoff-views`` built the views (commit 9f58ad1).
+
+11  Sign-off run full9
+======================
+
+Run ``full9`` is ``make signoff THREADS=12`` at commit 9f58ad1 in
+route8's checkout, which kept the base run and the ECO of section 10 by
+their stamps. That ECO is what a clean checkout of the commit builds: both
+rounds ran at the code that the commit holds. It passed::
+
+    PASS  slack        54 of 54 items passed, 478 s
+    PASS  clocks       24 of 24 items passed, 1325 s
+    PASS  rtl          6 of 6 items passed, 1427 s
+    PASS  drc          3 of 3 items passed, 1438 s
+    PASS  ir           2 of 2 items passed, 1463 s
+    SIGNOFF PASS saumur_vbr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+    setup/func/SS   0.017267 ns, u_gather/ret_tag_q[3]$_DFFE_PP_/QN to u_gather/u_bank4/u_ram/addr_in[1]
+    hold/func/FF    0.005086 ns, u_gather/ret_data_q[241]$_DFFE_PP_/QN to u_gather/u_bank7/u_ram/wd_in[49]
+    port_skew/func/SS/clk 0.02815 ns (at most 0.04545), u_ingest/held_data[68]$_DFFE_PP_/CLK at 0.3771, mean 0.349
+    slew/func/TT    36.751 ps (at most 60), u_regs/ack$_SDFFE_PP0P_/CLK; 0 of 11927 pins over
+    drop/VDD        2.2736 % (at most 2.4), 15.9 mV at u_gather/u_bank7/u_ram (254.33, 51.408)
+    drop/VSS        2.0924 % (at most 2.4), 14.6 mV at clkbuf_3_2__f_u_ingest/gated_clk (116.694, 129.6)
+
+The ``rtl`` check passed with no note of points left to random cycles.
+Its figures are in ``runs/signoff.csv``:
+
+=============================  ==============  ==============  ==============
+Figure                         full5 (route7)  full8           full9
+=============================  ==============  ==============  ==============
+Setup slack, SS                +10.68 ps       +4.04 ps        +17.27 ps
+Hold slack, FF                 +15.78 ps       +0.24 ps        +5.09 ps
+Port register skew, SS         35 ps           35.4 ps         28.2 ps
+Clock pin slew, TT (worst)     41.6 ps         36.7 ps         36.8 ps
+Clock skew                     99 ps           112.5 ps        112.4 ps
+Placed cells                   90,947          81,640          81,647
+Cell area                      12,788.8 um2    11,869.8 um2    11,870.5 um2
+Wire length                    630,194 um      616,264 um      616,233 um
+Static IR drop, VDD            2.27%           2.27%           2.27%
+Power at full load             160.2 mW        159.7 mW        159.8 mW
+=============================  ==============  ==============  ==============

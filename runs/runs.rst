@@ -121,7 +121,14 @@ full7      e50c26b  sign-off      +16.84    0           +3.50     none      0   
                                                                                                clocks: port skew 58.0 ps;
                                                                                                the trim was undone
 route8     2c4c547  ECO round 2   +15.84    0           +0.24     none      0      81,640      port-skew trim kept, flavour
-                                                                                               changes only; not signed off
+                                                                                               changes only
+full8      c4e24c5  sign-off      +4.04     0           +0.24     none      0      81,640      make signoff on route8; PASS;
+                                                                                               first round of be4fbcc, so
+                                                                                               not reproducible from c4e24c5
+route8     33a4137  ECO rounds    +17.27    0           +5.09     none      0      81,647      both rounds again; 23 hold
+                                                                                               buffers, 5 repair buffers,
+                                                                                               routed clean in one attempt
+full9      9f58ad1  sign-off      +17.27    0           +5.09     none      0      81,647      make signoff on route8; PASS
 =========  =======  ============  ========  ==========  ========  ========  =====  ==========  =============================
 
 2  Records
