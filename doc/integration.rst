@@ -120,27 +120,29 @@ one ``clk`` period from or to the pin, and have no hold requirement.
 
 The Liberty models of section 7 describe the block from its pins, with the
 clock insertion delay included. The figures below were read from the
-models that ``make handoff`` wrote of the routed database of run route3
-(func mode, the 5.76 fF column for clock-to-output). The models carry no
-derate, so the chip's own derates apply to them. A negative setup time
-means that data may arrive after the clock edge at the pin.
+committed models in ``views/`` (commit 9f58ad1, the routed database of run
+route8 that run full9 signed off) by ``scripts/model_figures.py``: the
+worst setup and hold constraint of each port group over its pins and both
+edges, and clock-to-output at the 5.76 fF column, in func mode. The models
+carry no derate, so the chip's own derates apply to them. A negative setup
+time means that data may arrive after the clock edge at the pin.
 
 ==========================  ==================  ==================
 Figure                      Slow (0.63 V)       Fast (0.77 V)
 ==========================  ==================  ==================
-``clk`` insertion delay     299 to 472 ps       191 to 337 ps
-``pclk`` insertion delay    58 to 74 ps         39 to 47 ps
-``run_`` setup, hold        32 ps, 202 ps       -26 ps, 163 ps
-``ret_`` setup, hold        33 ps, 250 ps       -18 ps, 176 ps
-``req_`` setup, hold        51 ps, 180 ps       -41 ps, 163 ps
-``attr_`` setup, hold       -152 ps, 267 ps     -133 ps, 192 ps
-``pix_`` setup, hold        -36 ps, 227 ps      -76 ps, 171 ps
-``apb_`` setup, hold        201 ps, -45 ps      87 ps, -11 ps
-``run_`` clock to output    497 to 502 ps       322 to 323 ps
-``req_`` clock to output    490 to 544 ps       317 to 342 ps
-``pix_`` clock to output    493 to 594 ps       317 to 367 ps
-``attr_`` clock to output   464 to 548 ps       292 to 340 ps
-``apb_`` clock to output    178 to 212 ps       101 to 118 ps
+``clk`` insertion delay     268 to 415 ps       172 to 284 ps
+``pclk`` insertion delay    51 to 64 ps         34 to 42 ps
+``run_`` setup, hold        39 ps, 200 ps       -31 ps, 152 ps
+``ret_`` setup, hold        30 ps, 221 ps       10 ps, 154 ps
+``req_`` setup, hold        61 ps, 190 ps       -17 ps, 150 ps
+``attr_`` setup, hold       -111 ps, 201 ps     -108 ps, 150 ps
+``pix_`` setup, hold        7 ps, 191 ps        -33 ps, 151 ps
+``apb_`` setup, hold        195 ps, 0 ps        85 ps, 11 ps
+``run_`` clock to output    486 to 493 ps       303 to 304 ps
+``req_`` clock to output    460 to 533 ps       288 to 318 ps
+``attr_`` clock to output   440 to 507 ps       271 to 312 ps
+``pix_`` clock to output    451 to 560 ps       282 to 330 ps
+``apb_`` clock to output    174 to 218 ps       97 to 117 ps
 ==========================  ==================  ==================
 
 5  Test
@@ -154,7 +156,7 @@ eight chains shift from ``test_scan_in[7:0]`` to ``test_scan_out[7:0]`` at
 10 ns. Both pins are held high for the whole shift. Every flip-flop is on a
 chain, the ``pclk`` registers included, and the chains invert because every
 scan flip-flop has only an inverted output. The test patterns must expect
-each chain's inversion. In run route7 each chain holds 1489 or 1490
+each chain's inversion. In run route8 each chain holds 1489 or 1490
 flip-flops, with 11 lockup latches in all where a chain passes from one
 clock branch to the next.
 
@@ -164,7 +166,7 @@ the two clocks.
 
 Each scan port is timed against the clock of the register at its end of
 the chain, as below, from the same reference register as the interface
-budgets. In the signed-off layout (run route7) chain 7 ends in the APB
+budgets. In the signed-off layout (run route8) chain 7 ends in the APB
 registers, so ``test_scan_out[7]`` is timed against ``pclk``, and every
 other scan port against ``clk``. Because both clocks share the tester's
 edges in shift, the tester timing is the same for all. The tester drives ``test_scan_in`` from
