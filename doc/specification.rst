@@ -812,7 +812,9 @@ Netlist                               ``BASE_DEPTH``  Commit   Cells   Run
 synthesized                           48              748625a  84,633  ``synth48``
 synthesized                           32              9e25db4  80,796  ``route3``
 synthesized                           32              9574aa6  80,966  ``route4``
+synthesized                           32              5b6f2ba  81,006  ``route8``
 routed, without taps, fill or macros  32              9e25db4  91,519  ``route3``
+routed, without taps, fill or macros  32              33a4137  81,647  ``route8``
 ====================================  ==============  =======  ======  ===========
 
 ``BASE_DEPTH`` is 32, the bottom of its range, because it comes nearest the
@@ -821,7 +823,9 @@ plan. At 48 ``u_base`` alone held 11,940 cells (run ``synth48``), against
 keeps state encodings and table lookups as written. It adds 170 cells, 292
 more in ``u_regs`` and 171 fewer in ``u_gather``. Layout adds the clock
 tree and the repair buffers (4,812 hold buffers after the tree of run
-``route3``).
+``route3``). Run ``route8``, signed off in run ``full9``, adds fewer: its
+hold repair after the tree keeps a margin of 10 ps instead of 25, and
+the RTL writes the lanes' sum as a carry-save tree (commit 453bbdd).
 
 The cells of each unit are listed below, counted by
 ``scripts/cell_count.py`` from the synthesized netlist of run ``route4``
