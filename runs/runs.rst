@@ -129,6 +129,8 @@ route8     33a4137  ECO rounds    +17.27    0           +5.09     none      0   
                                                                                                buffers, 5 repair buffers,
                                                                                                routed clean in one attempt
 full9      9f58ad1  sign-off      +17.27    0           +5.09     none      0      81,647      make signoff on route8; PASS
+release3   dc6f707  sign-off      +17.27    0           +5.09     none      0      81,647      release run on route8; SIGNOFF
+                                                                                               PASS, release 1.2
 =========  =======  ============  ========  ==========  ========  ========  =====  ==========  =============================
 
 2  Records
@@ -145,8 +147,8 @@ and the whole sign-off run ``full2``) and ``route5.rst`` (clock tree
 probes, SRAM clock buffers, hold repair and the setup lost in routing)
 and ``route6.rst`` (scan ports in shift, content stamps, the whole flow
 from a clean checkout, the flavour ECO and sign-off run ``full4``) and
-``release1.rst`` and ``release2.rst`` (the release runs' memory BIST
-lines) and ``route7.rst``
+``release1.rst``, ``release2.rst`` and ``release3.rst`` (the release
+runs' memory BIST lines) and ``route7.rst``
 (the reset sweep fix, the tree step's clock splits and delay cells, the
 hold cells of the scan chains, and the whole run from a clean checkout)
 and ``route8.rst`` (the lane's carry-save sum, the hold margin of 10 ps,

@@ -1,0 +1,77 @@
+.. ============================================================================
+.. release3.rst  Memory BIST and reset sweep lines of release run release3
+.. ============================================================================
+
+=========================================================
+Release run release3: memory BIST and reset sweep record
+=========================================================
+
+Run ``release3`` is ``signoff run signoff/saumur_vbr.toml --release -j 12``
+from a clean checkout of commit dc6f707 on run ``route8`` (its ECO of
+commit 33a4137), the database of sign-off run ``full9``. Its result is
+in the README. This record keeps the memory BIST lines of its gate
+simulation of the final netlist (``gatesim``, run ``test=bist`` with all
+inputs at one), and the reset sweep's last lines.
+
+1  BIST on the final netlist
+============================
+
+The bench runs BIST four times: by the ``test_bist_en`` pin, by an APB
+start with a stuck bit in ``u_gather/u_bank5``, by an APB start with a
+stuck bit in ``u_expand/u_map0``, and by a clean APB start. For each run
+it counts the words of each macro that saw the five writes and five reads
+of the march, and takes the outcome from the BIST result register. The
+lines of the pin-started run and of the last APB run are below, with the
+failing line of each stuck-bit run.
+
+.. code-block:: text
+
+   check bist: u_ingest.u_buf0.u_ram  64 of 64 words marched, passed (test_bist_en)
+   check bist: u_ingest.u_buf1.u_ram  64 of 64 words marched, passed (test_bist_en)
+   check bist: u_lane0.u_desc.u_ram   64 of 64 words marched, passed (test_bist_en)
+   check bist: u_lane1.u_desc.u_ram   64 of 64 words marched, passed (test_bist_en)
+   check bist: u_expand.u_map0.u_ram  256 of 256 words marched, passed (test_bist_en)
+   check bist: u_expand.u_map1.u_ram  256 of 256 words marched, passed (test_bist_en)
+   check bist: u_gather.u_bank0.u_ram 256 of 256 words marched, passed (test_bist_en)
+   check bist: u_gather.u_bank1.u_ram 256 of 256 words marched, passed (test_bist_en)
+   check bist: u_gather.u_bank2.u_ram 256 of 256 words marched, passed (test_bist_en)
+   check bist: u_gather.u_bank3.u_ram 256 of 256 words marched, passed (test_bist_en)
+   check bist: u_gather.u_bank4.u_ram 256 of 256 words marched, passed (test_bist_en)
+   check bist: u_gather.u_bank5.u_ram 256 of 256 words marched, passed (test_bist_en)
+   check bist: u_gather.u_bank6.u_ram 256 of 256 words marched, passed (test_bist_en)
+   check bist: u_gather.u_bank7.u_ram 256 of 256 words marched, passed (test_bist_en)
+   check bist: test_bist_en in 2566 cycles, test_bist_fail 0, every macro word marched
+   check bist: u_gather.u_bank5.u_ram 256 of 256 words marched, failed (APB start with a stuck bit in u_bank5)
+   check bist: u_expand.u_map0.u_ram  256 of 256 words marched, failed (APB start with a stuck bit in u_map0)
+   check bist: u_ingest.u_buf0.u_ram  64 of 64 words marched, passed (APB start)
+   check bist: u_ingest.u_buf1.u_ram  64 of 64 words marched, passed (APB start)
+   check bist: u_lane0.u_desc.u_ram   64 of 64 words marched, passed (APB start)
+   check bist: u_lane1.u_desc.u_ram   64 of 64 words marched, passed (APB start)
+   check bist: u_expand.u_map0.u_ram  256 of 256 words marched, passed (APB start)
+   check bist: u_expand.u_map1.u_ram  256 of 256 words marched, passed (APB start)
+   check bist: u_gather.u_bank0.u_ram 256 of 256 words marched, passed (APB start)
+   check bist: u_gather.u_bank1.u_ram 256 of 256 words marched, passed (APB start)
+   check bist: u_gather.u_bank2.u_ram 256 of 256 words marched, passed (APB start)
+   check bist: u_gather.u_bank3.u_ram 256 of 256 words marched, passed (APB start)
+   check bist: u_gather.u_bank4.u_ram 256 of 256 words marched, passed (APB start)
+   check bist: u_gather.u_bank5.u_ram 256 of 256 words marched, passed (APB start)
+   check bist: u_gather.u_bank6.u_ram 256 of 256 words marched, passed (APB start)
+   check bist: u_gather.u_bank7.u_ram 256 of 256 words marched, passed (APB start)
+   check bist: APB start in 2525 cycles, test_bist_fail 0, every macro word marched
+   BENCH PASS
+
+Every macro was marched in full in every run, and in each stuck-bit run
+only the macro with the fault was reported failing. The three seeded runs
+of the same test printed the same check lines.
+
+2  Reset sweep on the final netlist
+===================================
+
+The reset sweep (``test=reset_sweep``) passed on the final netlist from
+three random starts and from all ones; the run with all ones ended:
+
+.. code-block:: text
+
+   FIGURE reset_sweep_misses 0
+   check reset_sweep: 227 points, 8 first accesses delayed by the access in flight, TAG set by 177 probes, 96576 pixel words, 45221 requests, 120712 attribute reads checked
+   BENCH PASS
