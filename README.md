@@ -131,8 +131,11 @@ Closed by cause since release 1.1 (`runs/route8.rst`):
 - the `rtl` check's 39 points on random cycles: the lanes' six-operand sum
   is written as a carry-save tree, and every point is proved (section 1);
 - the hold repair at its 5% area limit (RSZ-0064): the margin of 25 ps put
-  a cell on nearly every scan shift hop; at 10 ps the tree step repaired
-  2,466 endpoints for +1.0% area (section 2);
+  a cell on nearly every scan shift hop; at 10 ps route8's tree step
+  repaired 2,118 hold endpoints for +0.8% area (sections 2 and 3). It
+  still ends with RSZ-0064, at `u_shade/shade_attr_address[5]`, well
+  under the area limit, and 29 delay cells on short paths' own pins
+  (`flow/hold_mend.tcl`) leave no endpoint below zero;
 - the port registers' clock skew of `full6` and `full7`: the ECO's
   data-side hold trim changed the flavour of launch-clock buffers; it now
   leaves every cell that drives a clock net alone, and the port-skew trim
