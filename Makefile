@@ -41,7 +41,14 @@ early: place
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: check place early own-route-guard-bad
+# The function checks run beside synthesis and placement; the early run
+# follows on the placed database with the threads that they leave.
+CI_EARLY_THREADS ?= 12
+
+ci:
+	$(MAKE) --no-print-directory -j 2 check place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(CI_EARLY_THREADS) --out build/signoff/early
+	$(MAKE) --no-print-directory own-route-guard-bad
 	python3 scripts/check_floorplan.py $(PLACED_ODB)
 
 # ----------------------------------------------------------------------------

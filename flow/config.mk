@@ -71,6 +71,8 @@ export MACRO_PLACE_HALO    = 2.16 2.16
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY          = 0.60
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_post.tcl
+# Spare groups of 13 cells on a 20 um grid over the rows (flow/spares.tcl)
+export SPARE_PITCH            = 20
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -114,6 +116,14 @@ export CAP_MARGIN             = 15
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Route8's hold at FF fell from global route to its extracted parasitics
+# by 3 ps or more at one endpoint in ten of those within 15 ps: short
+# nets read about twice their routed capacitance at global route, and the
+# tree's branches came out up to 13 ps apart from their estimate. The
+# repair at global route keeps 15 ps of hold for that spread.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+export GRT_HOLD_MARGIN      = 15
+
 # ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------
@@ -130,7 +140,12 @@ export SKIP_REPORT_METRICS = 1
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN  = 6
+# Hold at FF must keep 6 ps at sign-off, for a chip's flat timing, which
+# reads a block's hold 4 to 6 ps worse. The repair aims 3 ps above it for
+# the routing that follows; a round that reads less than the floor after
+# its flavour trims routes its repair.
+export ECO_HOLD_MARGIN  = 9
+export ECO_HOLD_FLOOR   = 6
 # Run full1 kept 2 ps of setup on the hold cells' paths, and routing took
 # 2.8 ps of it (setup -0.78 ps at u_shade/attr_valid_q); 5 ps is kept now.
 export ECO_SETUP_FLOOR  = 5

@@ -57,7 +57,7 @@ utl::report [format "eco: %d flavour changes; %d clock pins over %d ps at TT, %d
     $eco_vt::swaps [llength $clock_left] $tt_clock_limit [llength $clock_over] $worst_setup $worst_hold $setup_left $hold_left]
 
 # With nothing left that needs a new cell, the routing stands as it is.
-if {![llength $clock_over] && $worst_setup >= $::env(ECO_SETUP_FLOOR) && $worst_hold >= 0} {
+if {![llength $clock_over] && $worst_setup >= $::env(ECO_SETUP_FLOOR) && $worst_hold >= $::env(ECO_HOLD_FLOOR)} {
     utl::report "eco: flavour changes only, no cell moved or added, the routing is kept"
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
     file copy -force $::env(RESULTS_DIR)/$eco_input.sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -12,7 +12,7 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/saumur_vbr/$(FLOW_VARIANT)
 # command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
         DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_VARIANT=$(FLOW_VARIANT) \
         WORK_HOME=$(FLOW_WORK) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
@@ -104,7 +104,7 @@ endef
 # Where the second finds none, it keeps the routing as it is.
 eco-run:
 	mkdir -p $(ECO_RESULTS)
-	rm -f $(ECO_STAMP)
+	rm -f $(ECO_STAMP) $(ECO_LOGS)/*_attempt*.log
 	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_0_base.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_0_base.sdc
 	$(call eco_round,5_0_base,$(FLOW_RESULTS)/6_final.spef,5_4_eco)

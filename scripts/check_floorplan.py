@@ -27,6 +27,12 @@ EDGE_GAP      = 10.0
 CHANNEL       = 14.0
 HALO          = 2.0
 CHAINS        = 8
+SPARE_PREFIX  = "spare_"
+SPARE_MIX     = {"NAND2x1": 2, "NOR2x1": 2, "INVx1": 2, "AO21x1": 1, "OA21x2": 1, "AO22x1": 1,
+                 "BUFx2": 1, "SDFHx1": 1, "TIELOx1": 2}
+SPARE_GROUPS  = 70
+SPARE_REGIONS = (3, 2)
+SPARE_BIST    = (20.0, 4)
 GRID          = (0.054, 2.160)
 LAYERS        = {"MIN_ROUTING_LAYER": "M2", "MAX_ROUTING_LAYER": "M7"}
 SUPPLY_LAYER  = "M9"
@@ -55,6 +61,8 @@ def extract(odb_path, out_path):
     facts = {"die": box(block.getDieArea()), "core": box(block.getCoreArea())}
 
     cells = 0.0
+    spares = {}
+    bist = []
     macros = []
     flops = {"plain": 0, "scan": 0}
     for inst in block.getInsts():
@@ -79,13 +87,37 @@ def extract(odb_path, out_path):
         if name.startswith(("FILLER", "DECAP")):
             continue
         cells += area
+        if inst.getName().startswith(SPARE_PREFIX):
+            group = inst.getName().split("_")[1]
+            bbox = box(inst.getBBox())
+            inputs = {}
+            for iterm in inst.getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND") or iterm.isOutputSignal():
+                    continue
+                net = iterm.getNet()
+                driver = ""
+                if net is not None:
+                    for other in net.getITerms():
+                        if other.isOutputSignal():
+                            driver = other.getInst().getName()
+                inputs[iterm.getMTerm().getName()] = driver
+            spares.setdefault(group, []).append({
+                "name": inst.getName(), "cell": re.sub(r"_ASAP7_75t_\w+$", "", name),
+                "x": (bbox[0] + bbox[2]) / 2, "y": (bbox[1] + bbox[3]) / 2,
+                "dont_touch": bool(inst.isDoNotTouch()), "inputs": inputs})
+            continue
+        if inst.getName().startswith("u_bist/"):
+            bist.append(box(inst.getBBox()))
         if name.startswith("DFFHQN") or name.startswith("DFFHQx"):
             flops["plain"] += 1
-        if name.startswith("SDFH"):
+        if name.startswith("SDFH") and not inst.getName().startswith(SPARE_PREFIX):
             flops["scan"] += 1
     facts["cell_area"] = cells
     facts["macros"] = macros
     facts["flops"] = flops
+    facts["spares"] = spares
+    facts["bist_centre"] = ([sum(b[0] + b[2] for b in bist) / 2 / len(bist),
+                             sum(b[1] + b[3] for b in bist) / 2 / len(bist)] if bist else None)
 
     facts["rows"] = [box(row.getBBox()) for row in block.getRows()]
     facts["soft_blockages"] = [box(b.getBBox()) for b in block.getBlockages() if b.isSoft()]
@@ -155,7 +187,8 @@ def extract(odb_path, out_path):
             length += 1
             last = flop.getName()
             flop, end = follow(flop.findITerm("QN").getNet())
-        chains.append({"input": f"test_scan_in[{index}]", "output": end, "length": length, "last": last})
+        chains.append({"input": f"test_scan_in[{index}]", "output": end, "length": length, "last": last,
+                       "spares": sorted(name for name in visited if name.startswith(SPARE_PREFIX))})
     facts["chains"] = chains
 
     with open(out_path, "w") as out:
@@ -269,6 +302,42 @@ def check(facts, settings):
             if "first_stage" in chain["last"]:
                 fail(f"{chain['input']} ends on synchronizer stage {chain['last']}")
 
+    # spare cells
+    spares = facts.get("spares", {})
+    if len(spares) < SPARE_GROUPS:
+        fail(f"{len(spares)} spare groups, fewer than {SPARE_GROUPS}")
+    centres = {}
+    for group, members in spares.items():
+        mix = {}
+        for member in members:
+            mix[member["cell"]] = mix.get(member["cell"], 0) + 1
+            if member["dont_touch"] != (member["cell"] != "SDFHx1"):
+                fail(f"{member['name']} dont_touch is {member['dont_touch']}")
+            for pin, driver in member["inputs"].items():
+                if not (driver.startswith(f"{SPARE_PREFIX}{group}_tie") or member["cell"] == "TIELOx1"):
+                    fail(f"{member['name']}/{pin} is not tied in its group ({driver or 'open'})")
+        if mix != SPARE_MIX:
+            fail(f"spare group {group} holds {mix}")
+        centres[group] = (sum(m["x"] for m in members) / len(members), sum(m["y"] for m in members) / len(members))
+    columns, rows = SPARE_REGIONS
+    width, height = (core[2] - core[0]) / columns, (core[3] - core[1]) / rows
+    regions = {}
+    for x, y in centres.values():
+        key = (min(int((x - core[0]) / width), columns - 1), min(int((y - core[1]) / height), rows - 1))
+        regions[key] = regions.get(key, 0) + 1
+    for column in range(columns):
+        for row in range(rows):
+            if not regions.get((column, row)):
+                fail(f"no spare group in region column {column}, row {row}")
+    bist = facts.get("bist_centre")
+    radius, least = SPARE_BIST
+    near = [g for g, (x, y) in centres.items() if bist and abs(x - bist[0]) + abs(y - bist[1]) <= radius]
+    if len(near) < least:
+        fail(f"{len(near)} spare groups within {radius} um of u_bist, fewer than {least}")
+    for chain in facts["chains"]:
+        if chain.get("spares"):
+            fail(f"{chain['input']} passes spare flops {chain['spares'][:3]}")
+
     # layers
     for name, value in LAYERS.items():
         if settings.get(name) != value:
@@ -312,7 +381,7 @@ def main():
     failures, utilization, aspect = check(facts, settings)
     chains = [c["length"] for c in facts["chains"] if c["output"]]
     print(f"utilization {utilization:.2f}%, aspect {aspect:.3f}, macros {len(facts['macros'])}, "
-          f"chains {chains}")
+          f"chains {chains}, spare groups {len(facts.get('spares', {}))}")
     for failure in failures:
         print(f"  {failure}")
     print("FLOORPLAN FAIL" if failures else "FLOORPLAN PASS")
