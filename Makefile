@@ -48,7 +48,7 @@ CI_EARLY_THREADS ?= 12
 ci:
 	$(MAKE) --no-print-directory -j 2 check place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(CI_EARLY_THREADS) --out build/signoff/early
-	$(MAKE) --no-print-directory own-route-guard-bad
+	$(MAKE) --no-print-directory own-route-guard-bad floorplan-check-bad
 	python3 scripts/check_floorplan.py $(PLACED_ODB)
 
 # ----------------------------------------------------------------------------

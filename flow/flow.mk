@@ -47,7 +47,11 @@ route:
 # Each run keeps a stamp of its inputs' content (scripts/stamp.py): a
 # checkout whose inputs match the stamp keeps the run, whatever the files'
 # dates. A changed input runs the stock flow, which rebuilds by date.
-BASE_INPUTS := design.json $(wildcard rtl/*) $(wildcard constraints/*) \
+# Of design.json, only the RTL file list reaches the flow: the bench's
+# settings there leave the layout alone.
+RTL_LIST    := $(FLOW_WORK)/rtl_files.txt
+$(shell mkdir -p $(FLOW_WORK) && python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(RTL_LIST))
+BASE_INPUTS := $(RTL_LIST) $(wildcard rtl/*) $(wildcard constraints/*) \
                flow/config.mk flow/flow.mk /opt/signoff/sdc.tcl \
                $(filter-out flow/eco% flow/handoff%,$(wildcard flow/*.tcl)) \
                flow/floorplan.py
@@ -135,3 +139,4 @@ floorplan-check: place-gp
 # The bad case must fail, so its failure is the target's success.
 floorplan-check-bad:
 	! python3 scripts/check_floorplan.py --case tests/cases/floorplan_bad.json
+	! python3 scripts/check_floorplan.py --case tests/cases/floorplan_no_spares.json
