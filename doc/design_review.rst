@@ -154,3 +154,40 @@ or check that covers it.
      - Fixed. The disable takes effect at a tile boundary (specification
        6.3).
      - ``+test=apb``
+
+2  Findings on the spare cells
+==============================
+
+The spare cells of release 1.3 (specification 11.6) changed the layout
+after the architecture was fixed, so the plan for them was reviewed in the
+same way. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R15
+     - A spare flip-flop with tied pins stops the chain stitching, since
+       its clock pin reaches no clock port, or, added after the chains,
+       leaves the floorplan check counting more scan flip-flops than the
+       chains hold.
+     - medium
+     - Fixed. Spare cells carry the prefix ``spare_``, are placed after
+       the chains are stitched, and their flip-flops are left out of the
+       chains and the scan count (specification 11.4, 11.6).
+     - Floorplan check (``tests/cases/floorplan_no_spares.json`` fails
+       it); scan shift simulation of the routed netlist
+   * - R16
+     - The macros and halos take about 16,500 um2 of the core, so a 25 um
+       grid gives 40 to 52 groups, not 70. Ten cells take about 1 um2, so
+       70 groups are 0.2% of the core, not 1%. ASAP7 has no MUX2.
+     - medium
+     - Fixed. The pitch of 20 um is derived from the 28,355.9 um2 of rows,
+       a group of 13 cells takes 1.28 um2, and an AO22 stands for the
+       MUX2 (specification 11.6).
+     - Size table (specification 11.5); floorplan check's group count

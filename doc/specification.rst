@@ -798,6 +798,11 @@ ns, the tester drives ``test_scan_in`` up to 4 ns after the clock edge and
 strobes ``test_scan_out`` 4 ns ahead of the next one. The routed netlist of
 run ``route3`` shifted through all eight chains (``make own-checks``).
 
+The spare flip-flops of section 11.6 are placed after the chains are
+stitched and stay off them. They are not counted in the chain lengths or
+in the floorplan check's scan count, and their clock, data, scan and
+enable pins are tied low.
+
 11.5  Size
 ----------
 
@@ -877,3 +882,58 @@ The counts give the cause of the excess over the plan.
 * Scan. Scan adds no cell in synthesis. In layout each flip-flop is
   replaced by its twin, and 16 port buffers and 11 lockup latches are
   added.
+
+11.6  Spare cells
+-----------------
+
+Spare cells let a later fix of control logic be made in the metal layers
+alone. They stand in groups on a regular grid over the standard-cell rows
+and are placed by ``flow/spares.tcl`` after global placement, once the
+chains are stitched, and before the clock tree. The placer's legalization
+then fits them into the rows with the rest.
+
+A group holds the cells that a change of a few control terms needs. ASAP7
+has no MUX2, so an AO22 stands in its place. The cells are listed below.
+
+==========  =====  ===========  ==============================================
+Cell        Count  Area (um2)   Use
+==========  =====  ===========  ==============================================
+NAND2x1     2      0.175        gates of a new term
+NOR2x1      2      0.175
+INVx1       2      0.087
+AO21x1      1      0.087
+OA21x2      1      0.102
+AO22x1      1      0.131        two-way select
+BUFx2       1      0.073        a repeater on a long new net
+SDFHx1      1      0.365        a new state bit
+TIELOx1     2      0.087        one for the gates, one for the flip-flop
+group       13     1.283        4.752 um of one row
+==========  =====  ===========  ==============================================
+
+Every input is tied low by one of the group's two TIELO cells, so each
+gate rests at its inactive level and draws no switching power. The gates
+and tie cells are dont_touch, so that repair neither sizes nor removes
+them. The flip-flop is left free, because the tree builder stops on a
+dont_touch flip-flop (ODB-0370). Its clock pin is tied, so it is not a
+clock sink and the tree leaves it alone. The tied pins are constant in
+timing, and sign-off's constraint checks pass them with no exception (an
+early run on the placed probe layout of the spares). Each group takes the
+flavour that most cells within its grid square have at global placement.
+Cells and nets carry the prefix ``spare_`` and the group's number
+(``spare_12_nand2_0``, ``spare_12_low_gates``).
+
+The count and pitch follow from the row area. The 14 macros take
+13,246.8 um2 of the 44,882 um2 core, and their 2.16 um halos and the
+rows' ends 3,279.6 um2 more, which leaves 28,355.9 um2 of rows (read from
+the placed database). A pitch of 20 um gives 28,355.9 / 400 = 71 groups.
+Of the grid's 13 x 9 points, 10 um in from the core's corner, 71 fall on
+free rows and 46 inside a macro or its halo. The change that a late fix most likely needs is the BIST start's idle
+term in ``u_bist``, about 11 inputs and 20 gates, so four more groups
+stand 10 um from the centre of ``u_bist``'s cells on each diagonal. The
+block then holds 75 groups, 975 cells and 96.2 um2, which is 0.21% of the
+core and adds 0.21 points of utilization. The floorplan check
+(``scripts/check_floorplan.py``) requires at least 70 groups, one or more
+in each sixth of the core (three columns by two rows), four within 20 um
+of ``u_bist``'s centre, the mix above in every group, every input tied in
+its own group, and no spare flip-flop on a chain.
+
