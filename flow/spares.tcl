@@ -22,15 +22,13 @@ set ::spare_cells {
 }
 
 # ----------------------------------------------------------------------------
-# Keep-outs: macros and their halos
+# Keep-outs: the macros. The rows already stop at their halos.
 # ----------------------------------------------------------------------------
-set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $units)}]
 set ::keepouts {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    lappend ::keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-                           [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    lappend ::keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 # the group's origin snapped to the row under (x, y), or an empty list
