@@ -32,7 +32,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=partial", "+test=idle", "+test=stall", "+test=random",
                  "+test=errors", "+test=resets", "+test=apb", "+test=bist",
-                 "+test=long", "+test=reset_sweep"]
+                 "+test=long", "+test=reset_sweep", "+test=collide"]
   },
   "spec": "doc/specification.rst",
   "model": "model/vbr_model.py",

@@ -28,57 +28,11 @@ The block is one level, ``saumur_vbr``, clocked by ``clk`` at 1.1 GHz
 2  Ports
 ========
 
-The ports are listed below by interface. Directions are seen from the block.
-Every port is synchronous to the clock in the last column.
-
-=====================  ===  =====  ========================================================  =====
-Port                   Dir  Width  Function                                                  Clock
-=====================  ===  =====  ========================================================  =====
-``clk``                in   1      core clock                                                 none
-``rst_n``              in   1      core reset, active low, asynchronous at the pin            none
-``pclk``               in   1      APB clock                                                  none
-``presetn``            in   1      APB reset, active low, asynchronous at the pin             none
-``run_valid``          in   1      beat valid                                                 clk
-``run_ready``          out  1      beat ready                                                 clk
-``run_data``           in   256    eight runs, run 0 in bits 31:0                             clk
-``run_last``           in   1      last beat of a tile                                        clk
-``req_valid``          out  1      read request valid                                         clk
-``req_ready``          in   1      read request ready                                         clk
-``req_addr``           out  35     byte address bits 39:5 of a 32-byte read                   clk
-``req_tag``            out  6      request tag, 0 to 49                                       clk
-``ret_valid``          in   1      return valid, no back-pressure                             clk
-``ret_tag``            in   6      tag of the returned request                                clk
-``ret_data``           in   256    32 bytes of read data, byte 0 in bits 7:0                  clk
-``pix_valid``          out  1      pixel word valid                                           clk
-``pix_ready``          in   1      pixel word ready                                           clk
-``pix_data``           out  64     eight ordinals, pixel 8w in bits 7:0                       clk
-``pix_last``           out  1      word 255 of a tile                                         clk
-``attr_valid``         in   1      attribute read                                             clk
-``attr_addr``          in   8      ``{ordinal[6:0], part}``                                   clk
-``attr_data``          out  256    record word, four cycles after the read                    clk
-``attr_release``       in   1      the shader has finished with the tile                      clk
-``apb_psel``           in   1      APB select                                                 pclk
-``apb_penable``        in   1      APB enable                                                 pclk
-``apb_pwrite``         in   1      APB write                                                  pclk
-``apb_paddr``          in   12     APB byte address                                           pclk
-``apb_pwdata``         in   32     APB write data                                             pclk
-``apb_prdata``         out  32     APB read data                                              pclk
-``apb_pready``         out  1      APB ready                                                  pclk
-``apb_pslverr``        out  1      APB error                                                  pclk
-``apb_irq``            out  1      interrupt, level                                           pclk
-``test_mode``          in   1      scan test mode, clock gates open                           clk
-``test_scan_en``       in   1      scan shift enable                                          clk
-``test_scan_in``       in   8      scan chain inputs                                          clk
-``test_scan_out``      out  8      scan chain outputs                                         clk
-``test_bist_en``       in   1      memory BIST start, level                                   clk
-``test_bist_done``     out  1      memory BIST finished                                       clk
-``test_bist_fail``     out  1      memory BIST found a fault                                  clk
-=====================  ===  =====  ========================================================  =====
-
-Every input is captured in a register and every output comes from one. A
-transfer on a valid/ready port takes place in a cycle in which both are
-high at the pins. ``run_ready`` and ``pix_valid`` never depend on the
-other side's signal in the same cycle.
+The block's ports are grouped by interface: the tile store (``run_``), the
+attribute cache (``req_``, ``ret_``), the shader (``pix_``, ``attr_``), the
+APB bus (``apb_``) and the test controller (``test_``). Each port, its
+transfer rules and the state that each reset gives it are set out in the
+interface datasheet, sections 1 to 9.
 
 3  Operation
 ============
@@ -86,21 +40,10 @@ other side's signal in the same cycle.
 3.1  Runs
 ---------
 
-A beat carries eight 32-bit runs, run 0 in bits 31:0 and first in raster
-order. Each run holds a length and a primitive number.
-
-=======  ======  ============================================================
-Bits     Field   Meaning
-=======  ======  ============================================================
-31:20    length  pixels covered, 0 to 4095; 0 marks an empty slot
-19:0     number  bin-local primitive number; ``0xFFFFF`` is background
-=======  ======  ============================================================
-
-``run_last`` marks the last beat of a tile. The tile's runs cover its pixels
-in raster order from pixel 0. Empty slots are skipped and may appear
-anywhere in a beat. The block accepts a beat only while ``run_ready`` is
-high, and ``run_ready`` falls only at a tile boundary when the reader is
-disabled (section 6.3) or when its buffers fill.
+A beat carries eight runs, each a length and a primitive number, in the
+format of the interface datasheet, section 2.2. The tile's runs cover its
+pixels in raster order from pixel 0, and empty slots are skipped. Beats are
+taken as the interface datasheet, section 2.3 gives.
 
 3.2  Resolution
 ---------------
@@ -160,24 +103,16 @@ allocate no ordinal.
 3.5  Gather
 -----------
 
-Every ordinal's record is fetched by two requests, ``R`` and then ``R+1``,
-each of 32 bytes. The block issues at most one request per cycle, in ordinal
-order across the tiles in order. Each request carries a tag from 0 to 49
-that is not outstanding. A tag is outstanding from its request's transfer
-until the cycle in which its return is on the port. The choice of tag is
-free, and the block makes no assumption about the order of returns.
-
-The cache must answer a request transferred in cycle ``c`` by cycle
-``c + 48``. With one request per cycle it then holds at most 48 unanswered
-requests at any cycle boundary. A cache that can answer later holds
-``req_ready`` low while 48 requests are unanswered. The block keeps no
-credit count of its own, because the block sees a return one cycle late
-and issues one cycle late, so a count of 48 would leave two idle cycles in
-every 50 (section 4.2).
+Every ordinal's record is fetched by two requests of 32 bytes, ``R`` and
+then ``R+1``, each with a tag. The order of the requests, the tag rules and
+the cache's answer bound are given in the interface datasheet, section 3.2.
+The block keeps no credit count of its own, because the block sees a return
+one cycle late and issues one cycle late, so a count of 48 would leave two
+idle cycles in every 50 (section 4.2).
 
 The return with tag ``t`` is written, unchanged, as word ``{ordinal, part}``
-of the tile's bank half, part 0 for request ``R`` and part 1 for ``R+1``. A
-return whose tag is not outstanding is dropped and sets ``TAG``.
+of the tile's bank half, part 0 for request ``R`` and part 1 for ``R+1``.
+Which returns are dropped is given in the interface datasheet, section 3.3.
 
 3.6  Tile completion and shading
 --------------------------------
@@ -185,17 +120,12 @@ return whose tag is not outstanding is dropped and sets ``TAG``.
 A tile is complete once its ``run_last`` beat has passed resolution, all
 256 map words are written, and every return of its requests has arrived.
 Tiles are shaded in the order received. When a tile is complete and the
-previous tile's shading has ended, the block streams the tile's 256 map
-words on ``pix_`` in address order, with ``pix_last`` on word 255. Attribute
-reads are served from that tile's bank half.
-
-A read with ``attr_valid`` high in cycle ``c`` returns word ``attr_addr`` on
-``attr_data`` in cycle ``c + 4`` and holds it until the next read's data.
-Reads may come every cycle. A read while no tile is shading returns zero.
-The shader ends its use of a tile with a one-cycle ``attr_release`` pulse,
-which may come before or after the ``pix_last`` transfer. A pulse while no
-tile is shading is ignored. The tile's slot is free once both have been
-seen, and the next tile in that slot may start.
+previous tile's shading has ended, the block streams the tile's map to the
+shader and serves the shader's attribute reads from the tile's bank half.
+Once the shader has ended its use of the tile, the tile's slot is free and
+the next tile in that slot may start. The pixel stream, the attribute
+reads and the release are given in the interface datasheet, sections 4
+and 5.
 
 4  Throughput
 =============
@@ -278,96 +208,32 @@ any                both   every word in each March element during BIST
 6.1  Map
 --------
 
-The registers are listed below. Addresses are byte addresses on
-``apb_paddr``. An access to any other address completes with
-``apb_pslverr``. All registers are in the ``clk`` domain.
-
-=======  ==============  ======  ======================================================
-Address  Name            Access  Fields
-=======  ==============  ======  ======================================================
-0x000    ``CTRL``        rw      0 ``ENABLE``, 1 ``BIST_START`` (write 1, reads 0)
-0x004    ``STATUS``      ro      0 ``BUILD_IDLE``, 1 ``IDLE``, 2 ``BIST_DONE``,
-                                 3 ``BIST_FAIL``, 4 ``BIST_BUSY``
-0x008    ``ERRORS``      rw1c    0 ``LONG``, 1 ``SHORT``, 2 ``RANGE``, 3 ``FULL``, 4 ``TAG``
-0x00C    ``IRQ_ENABLE``  rw      4:0, one bit for each bit of ``ERRORS``
-0x010    ``DRAW_COUNT``  rw      6:0, draws in use, 0 to ``BASE_DEPTH``
-0x014    ``PRIM_COUNT``  rw      19:0, first number past the last draw
-0x018    ``BIST_MAP``    ro      13:0, one fail bit per macro (section 9)
-0x01C    ``CONFIG``      ro      7:0 ``BASE_DEPTH``
-0x040    ``DESC_DATA0``  rw      descriptor staging word 0, to 0x05C for word 7
-0x060    ``DESC_CTRL``   wo      5:0 index, 8 direction (1 writes staging to both
-                                 copies, 0 reads lane 0's copy into staging)
-0x100    ``BASE0``       rw      19:0, to ``0x100 + 4 * (BASE_DEPTH - 1)``
-=======  ==============  ======  ======================================================
-
-A write of a value wider than a field keeps the field's bits. Reads return
-zero in unused bits and 0 from ``DESC_CTRL``.
+The register map is given in the interface datasheet, section 7.1.
 
 6.2  Access rules
 -----------------
 
-The tables are ``BASE``, ``DRAW_COUNT``, ``PRIM_COUNT`` and the descriptors.
-A write to a table register or to ``DESC_CTRL`` is accepted only while
-``ENABLE`` is 0 and ``BUILD_IDLE`` is 1. A write of 1 to ``BIST_START`` is
-accepted only while ``ENABLE`` is 0 and ``IDLE`` is 1. Otherwise the access
-completes with ``apb_pslverr`` and changes nothing. Reads are always
-accepted.
-
-``BUILD_IDLE`` is 1 when no beat is held, no tile is being built, no
-record is queued and no tag is outstanding. ``IDLE`` is 1 when, in
-addition, both slots are free.
-
-Every access completes in at most 16 ``pclk`` cycles. While the ``clk``
-logic is in reset, every access completes with ``apb_pslverr``.
+The rules for table writes and BIST starts, with ``BUILD_IDLE`` and
+``IDLE``, are given in the interface datasheet, section 7.2. The timing of
+an access is given in its section 6.2.
 
 6.3  Enable
 -----------
 
-``ENABLE`` takes effect at a tile boundary. Once it is cleared, a tile whose
-first beat was accepted is accepted through its ``run_last`` beat and
-completed, and no beat of a later tile is accepted. Once it is set, the
-next beat may be accepted.
+The effect of ``ENABLE`` is given in the interface datasheet, section 7.3.
 
 6.4  Interrupt
 --------------
 
-``apb_irq`` is high while any bit of ``ERRORS & IRQ_ENABLE`` is set. It
-follows the registers within 4 ``pclk`` cycles.
+The interrupt is given in the interface datasheet, section 6.3.
 
 7  Clocks and resets
 ====================
 
-``clk`` and ``pclk`` are asynchronous. Each reset is asynchronous at its pin
-and is synchronized by two flip-flops in its own domain, after which all
-logic of that domain resets synchronously.
-
-``rst_n`` resets the ``clk`` domain, which holds every register of section 6,
-the run path, both slots and the tag table. The base table and the
-descriptors keep their contents. The ``clk`` logic is in reset from the
-second or third ``clk`` edge after ``rst_n`` falls to the second or third
-edge after it rises. Meanwhile ``run_ready``, ``req_valid`` and ``pix_valid``
-are low, returns, attribute reads and releases are ignored, and
-``attr_data`` is zero. The tile store, the cache and the shader must reset
-their own state of this block's transfers with ``rst_n``: runs restart at a
-tile's first beat, no return of a read issued before the reset arrives
-after it, and the shader discards its partial tile and sends no earlier
-``attr_release``.
-
-``presetn`` resets the APB side only. An access in progress is abandoned,
-and whether its register access took effect is free. ``apb_pready`` is high
-and ``apb_pslverr`` low while ``presetn`` is applied.
-
-=========  ========================================================
-Reset      Minimum length
-=========  ========================================================
-rst_n      40 ns (4 ``pclk`` cycles), so that the APB side sees it
-presetn    40 ns (4 ``pclk`` cycles)
-=========  ========================================================
-
-An APB access that starts while the APB side sees the ``clk`` reset,
-which lasts until 2 to 3 ``pclk`` edges after the ``clk`` logic leaves
-reset, completes with ``apb_pslverr``. An access that starts later is
-served.
+``rst_n`` resets the ``clk`` domain and ``presetn`` the APB side. The
+reset timing, the state of every port in reset and what the tile store,
+the cache and the shader must do at ``rst_n`` are given in the interface
+datasheet, section 9.
 
 8  Errors
 =========
@@ -389,29 +255,18 @@ TAG      a return whose tag is not outstanding: dropped
 9  Memory BIST
 ==============
 
-BIST starts on a rising edge of ``test_bist_en`` or on a write of 1 to
-``BIST_START``. It runs March C- over every word of all 14 macros at once:
-up (write 0); up (read 0, write 1); up (read 1, write 0); down (read 0,
-write 1); down (read 1, write 0); up (read 0). A 64-word macro takes part
-only at addresses 0 to 63. A run takes 2560 cycles of march plus at most 8.
-
-While BIST runs, ``BIST_BUSY`` is 1, ``run_ready`` is low and no request or
-pixel word is issued. At its end ``BIST_DONE`` is set, ``BIST_FAIL`` is set
-if any read mismatched, and ``BIST_MAP`` bit ``i`` marks macro ``i`` in the
-order ``u_buf0``, ``u_buf1``, lane 0 ``u_desc``, lane 1 ``u_desc``,
-``u_map0``, ``u_map1``, ``u_bank0`` to ``u_bank7``. ``test_bist_done`` and
-``test_bist_fail`` show ``BIST_DONE`` and ``BIST_FAIL``, which stay until
-the next start or reset. The descriptors, maps and banks are overwritten,
-and the functional state is reset as by ``rst_n``, so that software must
-load the descriptors again. ``test_bist_en`` must be raised only while
-``IDLE`` is 1.
+BIST runs March C- over every word of all 14 macros at once: up (write 0);
+up (read 0, write 1); up (read 1, write 0); down (read 0, write 1); down
+(read 1, write 0); up (read 0). A 64-word macro takes part only at
+addresses 0 to 63. A run takes 2560 cycles of march plus at most 8 and
+overwrites the descriptors, maps and banks. How BIST is started, its
+effect at the ports and its results are given in the interface datasheet,
+section 8.3.
 
 10  Test modes
 ==============
 
-``test_mode`` opens every clock gate. With ``test_scan_en`` also high, the
-eight scan chains shift from ``test_scan_in`` to ``test_scan_out`` on
-``clk``. Every flip-flop is on a chain, and the chains invert.
+The scan and BIST pins are given in the interface datasheet, section 8.
 
 11  Physical design
 ===================

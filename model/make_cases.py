@@ -172,6 +172,16 @@ def empty_tile():
     return [[vbr.run_word(0, index) for index in range(8)]]
 
 
+def shared_pairs_tile(rng, tables):
+    """Every number first appears in both runs of one pair, two of them past the 128th."""
+    numbers = in_range_numbers(rng, tables, 130)
+    runs = []
+    for number in numbers:
+        runs += [vbr.run_word(4, number), vbr.run_word(4, number)]
+    runs += [vbr.run_word(4, rng.choice(numbers)) for _ in range(512 - len(runs))]
+    return vbr.pack_runs(runs)
+
+
 def late_last_tile(rng, tables, crossing, position=0):
     """64 beats that reach pixel 2048, then a run_last beat with a new number."""
     numbers = in_range_numbers(rng, tables, 41)
@@ -298,6 +308,10 @@ def main():
     write_tables("tables_full", full)
     write_case("range_full", full, [past_end_tile(rng, full), mixed_tile(rng, full, 60, 1, 20)])
     write_case("resets_mid", small, [mixed_tile(rng, small, 40, 4, 12) for _ in range(3)])
+
+    rng = random.Random(4711)
+    write_case("collide", small, [shared_pairs_tile(rng, small)] +
+               [mixed_tile(rng, small, 60, 1, 20) for _ in range(3)])
 
 
 if __name__ == "__main__":

@@ -454,6 +454,9 @@ module saumur_vbr_tb;
   bit  sweep_release_first = 1'b0;
   int  sweep_probe_cycle = 0;
   int  sweep_probe_tag   = 0;
+  bit  stray_held       = 1'b0;
+  bit  sh_release_with  = 1'b0;
+  int  build_reads      = 0;
 
   // ==========================================================================
   // Agent state
@@ -494,6 +497,10 @@ module saumur_vbr_tb;
   int      sh_slot     [MAX_TILES];
   longint  pix_first   [MAX_TILES];
   longint  pix_last_at [MAX_TILES];
+  longint  release_on  [MAX_TILES];
+  int      releases_before = 0;
+  int      releases_with   = 0;
+  int      releases_after  = 0;
   int      tiles_done;
   longint  map_reads_mark [2];
   bit      rd_pending  [8];
@@ -737,15 +744,17 @@ module saumur_vbr_tb;
       if (!ca_random && best >= 0 && tag_due[best] != cycle + 1) begin
         fail($sformatf("the cache could not answer tag %0d at 48 cycles", best));
       end
-      if (stray_request && best < 0 && (!stray_duplicate || (last_return_valid && !outstanding[last_return_tag]))) begin
+      if (stray_request && best < 0 && (!stray_duplicate || (last_return_valid && !outstanding[last_return_tag])) &&
+          (!stray_held || (req_valid && !req_ready))) begin
+        // A held stray carries the tag of the request waiting on the port, which stays there one cycle more
         stray_request = 1'b0;
         ret_valid <= 1'b1;
-        ret_tag   <= stray_duplicate ? 6'(last_return_tag) : 6'(stray_tag);
+        ret_tag   <= stray_duplicate ? 6'(last_return_tag) : stray_held ? req_tag : 6'(stray_tag);
         ret_data  <= {8{$urandom}};
         req_ready <= 1'b0;
         ret_real  = 1'b0;
         strays_sent++;
-        if (!stray_duplicate && outstanding[stray_tag]) begin
+        if (!stray_duplicate && !stray_held && outstanding[stray_tag]) begin
           fail("bench: stray tag is outstanding");
         end
       end
@@ -765,7 +774,7 @@ module saumur_vbr_tb;
           req_ready <= (unanswered - (best >= 0 ? 1 : 0) < LATENCY) && chance(ca_ready_percent);
         end
         else begin
-          req_ready <= 1'b1;
+          req_ready <= !(stray_request && stray_held);
         end
       end
 
@@ -823,6 +832,7 @@ module saumur_vbr_tb;
         if ((sh_release_now || reads_in_flight == 0) && sh_wait >= sh_release_delay) begin
           attr_release <= 1'b1;
           sh_released = 1'b1;
+          release_on[sh_tile] = cycle + 1;
         end
         else begin
           sh_wait++;
@@ -848,6 +858,16 @@ module saumur_vbr_tb;
         reads_in_flight++;
         zero_reads--;
       end
+      else if (build_reads > 0 && sh_tile < tiles && sh_count == 0 && ret_first[sh_tile] >= 0 &&
+               ret_count[sh_tile] < 2 * tile_records[sh_tile]) begin
+        // Reads while the tile's returns still arrive: it cannot be complete, so none shades
+        attr_valid <= 1'b1;
+        attr_addr  <= 8'($urandom);
+        rd_pending[(slot_now + 5) % 8] = 1'b1;
+        rd_expect[(slot_now + 5) % 8]  = '0;
+        reads_in_flight++;
+        build_reads--;
+      end
 
       // Tile done once both the last word and the release are seen
       if (sh_tile < tiles && sh_released && sh_last_taken) begin
@@ -867,6 +887,15 @@ module saumur_vbr_tb;
         if (ret_count[tile] != 2 * tile_records[tile]) begin
           fail($sformatf("tile %0d shaded after %0d of its %0d returns", tile, ret_count[tile], 2 * tile_records[tile]));
         end
+        if (release_on[tile] < pix_last_at[tile]) begin
+          releases_before++;
+        end
+        else if (release_on[tile] == pix_last_at[tile]) begin
+          releases_with++;
+        end
+        else begin
+          releases_after++;
+        end
         sh_tile++;
         sh_word       = 0;
         sh_count      = 0;
@@ -881,7 +910,21 @@ module saumur_vbr_tb;
         tiles_done = sh_tile;
       end
 
-      pix_ready <= chance(sh_ready_percent);
+      // The last word is held on the port, then taken together with the release
+      if (sh_release_with && sh_tile < tiles && !sh_released && sh_word == 255) begin
+        if (pix_valid && pix_last && !pix_ready) begin
+          pix_ready    <= 1'b1;
+          attr_release <= 1'b1;
+          sh_released  = 1'b1;
+          release_on[sh_tile] = cycle + 1;
+        end
+        else begin
+          pix_ready <= 1'b0;
+        end
+      end
+      else begin
+        pix_ready <= chance(sh_ready_percent);
+      end
     end
     else begin
       run_valid    <= 1'b0;
@@ -1137,6 +1180,55 @@ module saumur_vbr_tb;
     if (enable_after) begin
       apb_write(CTRL, 32'h1);
     end
+  endtask
+
+  // An access set up at pclk edge P0 on an idle bus raises its request at
+  // P0 + 2 pclk periods, and the clk side acts on it at the fourth clk edge
+  // after that. Races start where that request edge is at least 20 ps from
+  // every clk edge, so that the clk edge which first samples it is certain.
+  task automatic apb_race_phase();
+    realtime edge_ns;
+    realtime period;
+    realtime request_ns;
+    realtime phase;
+    repeat (3) @(posedge pclk);
+    period = $realtime;
+    @(posedge pclk);
+    edge_ns = $realtime;
+    period  = edge_ns - period;
+    forever begin
+      edge_ns    = $realtime;
+      request_ns = edge_ns + 3.0 * period;
+      phase = request_ns - clk_edge_ns;
+      phase = phase - clk_period_ns * $floor(phase / clk_period_ns);
+      if (phase > 0.02 && phase < clk_period_ns - 0.02) begin
+        return;
+      end
+      @(posedge pclk);
+    end
+  endtask
+
+  // Falling clk edge just ahead of the rising edge K1 + shift, K1 being the
+  // first rising edge after the request edge
+  task automatic clk_edge_before(input realtime request_ns, input int shift);
+    realtime fall_ns;
+    @(negedge clk);
+    fall_ns = $realtime;
+    while (fall_ns + clk_low_ns <= request_ns + real'(shift) * clk_period_ns) begin
+      @(negedge clk);
+      fall_ns = $realtime;
+    end
+  endtask
+
+  // Request edge of the access that apb_access sets up at the next pclk edge
+  task automatic apb_request_edge(output realtime request_ns);
+    realtime setup_ns;
+    realtime first_ns;
+    @(posedge pclk);
+    setup_ns = $realtime;
+    @(posedge pclk);
+    first_ns   = $realtime;
+    request_ns = first_ns + (first_ns - setup_ns);
   endtask
 
   // ==========================================================================
@@ -1463,6 +1555,7 @@ module saumur_vbr_tb;
     logic [31:0] value;
     int expected;
     int edge_runs;
+    realtime request_ns;
     bring_up("tables_small");
     start_case("errors", 0);
     apb_write(IRQ_ENABLE, 32'h1F);
@@ -1538,6 +1631,33 @@ module saumur_vbr_tb;
     apb_expect(ERRORS, 32'h10, "stray tag 17");
     apb_write(ERRORS, 32'h10);
     irq_expect(1'b0, "TAG cleared");
+
+    // Clear of TAG raced against a stray whose TAG lands one clk cycle before
+    // the clear, in the clear's cycle and one after it. The set wins.
+    for (int shift = -1; shift <= 1; shift++) begin
+      apb_race_phase();
+      fork
+        apb_write(ERRORS, 32'h10);
+        begin
+          apb_request_edge(request_ns);
+          clk_edge_before(request_ns, shift);
+          stray_tag     = 21;
+          stray_request = 1'b1;
+        end
+      join
+      clk_wait(10);
+      if (stray_request) begin
+        fail("bench: stray for the clear race not sent");
+      end
+      apb_read(ERRORS, value);
+      if (value !== (shift < 0 ? 32'h0 : 32'h10)) begin
+        fail($sformatf("ERRORS %h after a clear of TAG with a new TAG %0d clk cycles after it, expected %h", value, shift,
+                       shift < 0 ? 32'h0 : 32'h10));
+      end
+      apb_write(ERRORS, 32'h10);
+    end
+    $display("check errors: a clear of TAG in the clk cycle of a new TAG leaves the bit set");
+    irq_expect(1'b0, "TAG cleared after the race");
     finish_counts("errors");
 
     // No draws: every number is out of range
@@ -2007,6 +2127,7 @@ module saumur_vbr_tb;
     apb_write(DRAW_COUNT, 32'h1, 1'b1);
     apb_write(PRIM_COUNT, 32'h1, 1'b1);
     apb_write(DESC_CTRL, 32'h102, 1'b1);
+    apb_write(DESC_CTRL, 32'h002, 1'b1);
     apb_write(CTRL, 32'h3, 1'b1);
     apb_expect(CTRL, 32'h1, "CTRL after a refused BIST start");
     apb_expect(BASE0 + 12'h00C, 32'(table_base[3]), "BASE3 after a refused write");
@@ -2028,9 +2149,20 @@ module saumur_vbr_tb;
     if (value[0] !== 1'b0 || value[1] !== 1'b0) begin
       fail($sformatf("STATUS %h while a tile is built", value));
     end
+    apb_write(BASE0 + 12'h00C, 32'h1234, 1'b1);
+    apb_write(DRAW_COUNT, 32'h1, 1'b1);
     apb_write(PRIM_COUNT, 32'h1, 1'b1);
     apb_write(DESC_CTRL, 32'h102, 1'b1);
+    apb_write(DESC_CTRL, 32'h002, 1'b1);
     apb_expect(PRIM_COUNT, table_prim_count, "PRIM_COUNT after a refused write while building");
+    apb_expect(DRAW_COUNT, table_draw_count, "DRAW_COUNT after a refused write while building");
+    apb_expect(BASE0 + 12'h00C, 32'(table_base[3]), "BASE3 after a refused write while building");
+
+    // The staging words still hold the last descriptor loaded, so neither
+    // refused descriptor read reached a copy
+    for (int word = 0; word < 8; word++) begin
+      apb_expect(DESC_DATA0 + 12'(4 * word), table_desc[7][word], "staging after refused descriptor reads");
+    end
     if (ts_beat != 20) begin
       fail($sformatf("bench: %0d beats accepted before the disable, expected 20", ts_beat));
     end
@@ -2174,7 +2306,15 @@ module saumur_vbr_tb;
     end
   endtask
 
-  task automatic bist_run(input bit by_pin, input int fault, input string what);
+  localparam int BIST_BY_APB          = 0;
+  localparam int BIST_BY_PIN          = 1;
+  localparam int BIST_BY_BOTH         = 2;
+  localparam int BIST_BY_PIN_THEN_APB = 3;
+
+  // BOTH writes BIST_START in the clk cycle in which test_bist_en rises.
+  // PIN_THEN_APB writes it while the run that the pin started goes on. A
+  // probe sends a stray return and attribute reads during the march.
+  task automatic bist_run(input int start_by, input int fault, input string what, input bit probe = 1'b0);
     logic [31:0] value;
     logic [31:0] map;
     longint start;
@@ -2182,6 +2322,10 @@ module saumur_vbr_tb;
     longint before_reads [MACROS];
     longint before_writes [MACROS];
     int     marched;
+    int     strays_before;
+    longint checks_before;
+    realtime request_ns;
+    bit     by_pin;
     for (int macro = 0; macro < MACROS; macro++) begin
       before_reads[macro]  = vbr_macro_count_pkg::reads[macro];
       before_writes[macro] = vbr_macro_count_pkg::writes[macro];
@@ -2190,9 +2334,22 @@ module saumur_vbr_tb;
     vbr_macro_count_pkg::fault_macro   = fault;
     vbr_macro_count_pkg::fault_address = 8'h2D;
     vbr_macro_count_pkg::fault_bit     = 37;
+    by_pin = start_by != BIST_BY_APB;
     @(negedge clk);
     bist_quiet = 1'b1;
-    if (by_pin) begin
+    if (start_by == BIST_BY_BOTH) begin
+      apb_race_phase();
+      fork
+        apb_write(CTRL, 32'h2);
+        begin
+          apb_request_edge(request_ns);
+          clk_edge_before(request_ns, 3);
+          test_bist_en = 1'b1;
+          start = cycle;
+        end
+      join
+    end
+    else if (by_pin) begin
       test_bist_en = 1'b1;
       start = cycle;
     end
@@ -2206,6 +2363,17 @@ module saumur_vbr_tb;
         fail($sformatf("%s: STATUS %h while BIST runs", what, value));
       end
     end
+    if (start_by == BIST_BY_PIN_THEN_APB) begin
+      apb_write(CTRL, 32'h2);
+    end
+    if (probe) begin
+      clk_wait(100);
+      strays_before = strays_sent;
+      checks_before = attr_checks;
+      stray_tag     = 23;
+      stray_request = 1'b1;
+      zero_reads    = 6;
+    end
     while (test_bist_done !== 1'b1) begin
       @(negedge clk);
       if (cycle - start > 3000) begin
@@ -2213,8 +2381,12 @@ module saumur_vbr_tb;
       end
     end
     took = cycle - start;
-    if (by_pin) begin
+    if (start_by == BIST_BY_PIN) begin
       $display("FIGURE bist_cycles %0d", took);
+    end
+    if (probe && (strays_sent != strays_before + 1 || zero_reads != 0 || attr_checks != checks_before + 6)) begin
+      fail($sformatf("bench: %s: %0d strays and %0d of 6 attribute reads in the march", what, strays_sent - strays_before,
+                     attr_checks - checks_before));
     end
     if (by_pin && took > 2560 + 8 + 3) begin
       fail($sformatf("%s: BIST took %0d cycles from test_bist_en", what, took));
@@ -2289,10 +2461,23 @@ module saumur_vbr_tb;
     finish_counts("before BIST");
 
     // By the pin, passing, then by APB with a stuck bit, then by APB passing
-    bist_run(1'b1, -1, "test_bist_en");
-    bist_run(1'b0, 11, "APB start with a stuck bit in u_bank5");
-    bist_run(1'b0, 4, "APB start with a stuck bit in u_map0");
-    bist_run(1'b0, -1, "APB start");
+    bist_run(BIST_BY_PIN, -1, "test_bist_en");
+    bist_run(BIST_BY_APB, 11, "APB start with a stuck bit in u_bank5");
+    bist_run(BIST_BY_APB, 4, "APB start with a stuck bit in u_map0");
+    bist_run(BIST_BY_APB, -1, "APB start");
+
+    // Starts that meet, then a return and reads during the march
+    bist_run(BIST_BY_BOTH, -1, "BIST_START in the cycle test_bist_en rises");
+    bist_run(BIST_BY_PIN_THEN_APB, -1, "BIST_START while the run goes on");
+    apb_expect(ERRORS, 32'h0, "no error before the probe");
+    bist_run(BIST_BY_APB, -1, "APB start with a return and attribute reads", 1'b1);
+    apb_expect(ERRORS, 32'h10, "return during BIST");
+    apb_write(ERRORS, 32'h10);
+
+    // The functional reset after BIST leaves the registers alone
+    apb_expect(DRAW_COUNT, table_draw_count, "DRAW_COUNT after BIST");
+    apb_expect(PRIM_COUNT, table_prim_count, "PRIM_COUNT after BIST");
+    apb_expect(BASE0 + 12'h00C, 32'(table_base[3]), "BASE3 after BIST");
 
     // Tables reloaded, then the second tile
     wait_idle("after BIST");
@@ -2309,6 +2494,64 @@ module saumur_vbr_tb;
     wait_idle("after the reloaded tile");
     finish_counts("after BIST");
     $display("check bist: tile after BIST and table reload matches");
+  endtask
+
+  // --------------------------------------------------------------------------
+  task automatic test_collide();
+    int before_count;
+    int with_count;
+    int after_count;
+    bring_up("tables_small");
+    start_case("collide", 0);
+    if (tile_lane1[0] != 0 || tile_errors[0] != 32'h8 || !tile_exact[0]) begin
+      fail("bench: collide tile 0 must share every new number between the lanes and end FULL");
+    end
+    before_count = releases_before;
+    with_count   = releases_with;
+    after_count  = releases_after;
+
+    // Tile 0: new numbers in both lanes of a pair, a return with the tag of
+    // the request held on the port, and reads while its returns arrive
+    stray_held    = 1'b1;
+    stray_request = 1'b1;
+    build_reads   = 8;
+    apb_write(CTRL, 32'h1);
+    feed(1);
+    wait_tiles(1, 20000);
+    if (stray_request || strays_sent != 1 || build_reads != 0) begin
+      fail($sformatf("bench: %0d held strays sent, %0d reads left while tile 0 was built", strays_sent, build_reads));
+    end
+    stray_held = 1'b0;
+    apb_expect(ERRORS, 32'h18, "FULL of tile 0 and the return for the tag held on the port");
+    apb_write(ERRORS, 32'h18);
+    $display("check collide: tile 0 with %0d records in lane 0 alone, a return for the held tag dropped, 8 reads returned zero",
+             tile_records[0]);
+
+    // Tiles 1 to 3: release before, with and after the pix_last transfer
+    @(negedge clk);
+    sh_early_percent = 100;
+    feed(1);
+    wait_tiles(2, 20000);
+    @(negedge clk);
+    sh_early_percent = 0;
+    sh_release_with  = 1'b1;
+    feed(1);
+    wait_tiles(3, 20000);
+    @(negedge clk);
+    sh_release_with  = 1'b0;
+    sh_release_now   = 1'b0;
+    sh_release_delay = 6;
+    feed(1);
+    wait_tiles(4, 20000);
+    if (releases_before - before_count != 1 || releases_with - with_count != 1 || releases_after - after_count != 2) begin
+      fail($sformatf("bench: releases %0d before, %0d with and %0d after pix_last, expected 1, 1 and 2",
+                     releases_before - before_count, releases_with - with_count, releases_after - after_count));
+    end
+    wait_idle("collide");
+    apb_expect(ERRORS, 32'h0, "after the release tiles");
+    finish_counts("collide");
+    $display("check collide: attr_release before, with and after pix_last, %0d pixel words, %0d requests, %0d attribute reads checked",
+             pix_checks, req_checks, attr_checks);
   endtask
 
   // ==========================================================================
@@ -3027,6 +3270,7 @@ module saumur_vbr_tb;
       "apb":      test_apb();
       "bist":     test_bist();
       "long":     test_long();
+      "collide":  test_collide();
       "reset_sweep": test_reset_sweep();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
