@@ -62,7 +62,7 @@ or check that covers it.
      - high
      - ``rst_n`` also resets the cache's tracking of this block's reads.
        Returns and attribute reads are ignored in reset and ``attr_data`` is
-       zero. The integration notes state the rule.
+       zero (interface datasheet 9.3, 9.4).
      - ``+test=resets`` (``rst_n`` with tags outstanding, the bench cache
        dropping its reads, an access in the first cycle after reset),
        ``gather_messages``
@@ -116,9 +116,10 @@ or check that covers it.
        registered ports: the block sees a return one cycle late and issues
        one cycle late, so the count leaves two idle cycles in every 50.
      - high
-     - Fixed. The credit count is removed and the block has 50 tags. The
-       cache must answer by c+48 or hold ``req_ready`` low while 48
-       requests are unanswered (specification 3.5, 4.2).
+     - Fixed. The credit count is removed and the block has 50 tags
+       (specification 3.5, 4.2). The cache must answer by c+48 or hold
+       ``req_ready`` low while 48 requests are unanswered (interface
+       datasheet 3.2).
      - ``+test=workload``, ``+test=random`` with a late cache,
        ``gather_pipeline`` (exact, bounded and late cache)
    * - R11
@@ -126,8 +127,8 @@ or check that covers it.
        beat while the tile store goes on in mid-tile, and the shader keeps
        its partial tile and releases the next one early.
      - high
-     - Fixed in the specification (7): ``rst_n`` also resets the tile
-       store's and the shader's tile state.
+     - Fixed. ``rst_n`` also resets the tile store's and the shader's tile
+       state (interface datasheet 9.4).
      - ``+test=resets``, ``gather_messages``
    * - R12
      - An over-long tile reaches 2048 pixels, completes and is handed to
@@ -145,14 +146,14 @@ or check that covers it.
      - medium
      - Fixed. ``PRIM_COUNT`` holds the first number past the last draw,
        and numbers at or above it are out of range before allocation
-       (specification 3.2, 6.1).
+       (specification 3.2, interface datasheet 7.1).
      - ``+test=errors``
    * - R14
      - Clearing ``ENABLE`` in mid-tile stops the tile, so ``BUILD_IDLE``
        never rises and every table access is refused.
      - medium
-     - Fixed. The disable takes effect at a tile boundary (specification
-       6.3).
+     - Fixed. The disable takes effect at a tile boundary (interface
+       datasheet 7.3).
      - ``+test=apb``
 
 2  Findings on the spare cells

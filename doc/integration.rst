@@ -13,8 +13,10 @@ Saumur-VBR integration notes
 (1.1 GHz) and an APB clock ``pclk`` of 10 ns, asynchronous to each other.
 It connects to the tile store (``run_``), the attribute cache (``req_``,
 ``ret_``), the shader (``pix_``, ``attr_``), the APB bus (``apb_``) and the
-test controller (``test_``). Every port is registered inside the block, and
-the rules below are what the neighbours must keep.
+test controller (``test_``). The ports, their transfers and the rules that
+the neighbours must keep are given in the Saumur-VBR interface datasheet,
+and the design in the Saumur-VBR functional specification. They are cited
+below as the datasheet and the specification.
 
 The block measures 264.87 um by 176.58 um. Its signal pins lie on the die
 edge, on M5 at the north and south edges and on M4 at the west edge, as
@@ -31,46 +33,24 @@ west   M4     ``apb_``, ``test_``, ``clk``, ``pclk``, ``rst_n``, ``presetn``
 2  Resets
 =========
 
-``rst_n`` and ``presetn`` are active low, asynchronous at the pins and
-synchronized inside the block by two flip-flops each. Each must be held low
-for at least 40 ns (four ``pclk`` cycles). ``presetn`` resets the APB side
-only. Paths from both pins are bounded to one ``clk`` period (909 ps) and
-have no hold requirement.
+The two resets, their minimum lengths, the reset timing of each domain and
+the state of every port in reset are given in the datasheet, sections 9.1
+to 9.3. Paths from the ``rst_n`` and ``presetn`` pins are bounded to one
+``clk`` period (909 ps) and have no hold requirement.
 
-The ``clk`` logic is in reset from the second or third ``clk`` edge after
-``rst_n`` falls to the second or third edge after it rises. The base table
-and the descriptors keep their contents. While the ``clk`` logic is in
-reset, ``run_ready``, ``req_valid`` and ``pix_valid`` are low, returns,
-attribute reads and releases are ignored, and ``attr_data`` is zero.
-
-``rst_n`` must reach the neighbours' logic for this block too, and each must
-reset its own state of this block's transfers before ``rst_n`` rises:
-
-* the attribute cache drops its tracking of this block's reads, so that no
-  return of a read sent before the reset arrives after it;
-* the tile store restarts at a tile's first beat;
-* the shader discards its partial tile and sends no ``attr_release`` for a
-  tile received before the reset.
-
-While ``presetn`` is low, ``apb_pready`` is high and ``apb_pslverr`` low. An
-APB access in progress when ``presetn`` falls is abandoned, and whether its
-register access took effect is undefined. The APB side sees the ``clk``
-reset until 2 to 3 ``pclk`` edges after the ``clk`` logic leaves reset, and
-an access that starts in that time completes with ``apb_pslverr``.
+``rst_n`` must also be wired to the logic of the tile store, the attribute
+cache and the shader that serves this block, because each of them must
+reset its own state of the block's transfers with it (datasheet, section
+9.4).
 
 3  Cache and shader rules
 =========================
 
-The attribute cache must answer a request transferred in cycle ``c`` by
-cycle ``c + 48``. A cache that can answer later must hold ``req_ready`` low
-while 48 requests are unanswered. Returns have no back-pressure and may
-come in any order. The block keeps ``req_valid``, ``req_addr`` and
-``req_tag`` stable while ``req_ready`` is low, and uses ``req_ready`` and
-``pix_ready`` in the cycle in which they arrive.
-
-The shader reads only ordinals that it has received in the tile's pixel
-stream, expects the record word four cycles after the read, and ends each
-tile with one ``attr_release`` pulse.
+The attribute cache is sized by the answer bound of the datasheet, section
+3.2, and the shader's read pipeline by the attribute read latency of the
+datasheet, section 5.2. The other rules of both neighbours, for returns,
+the pixel stream and the release, are given in the datasheet, sections
+3.3, 4.2 and 5.3.
 
 4  Port timing
 ==============
@@ -151,14 +131,13 @@ Figure                      Slow (0.63 V)       Fast (0.77 V)
 5.1  Scan
 ---------
 
-``test_mode`` opens every clock gate, and with ``test_scan_en`` high the
-eight chains shift from ``test_scan_in[7:0]`` to ``test_scan_out[7:0]`` at
-10 ns. Both pins are held high for the whole shift. Every flip-flop is on a
-chain, the ``pclk`` registers included, and the chains invert because every
-scan flip-flop has only an inverted output. The test patterns must expect
-each chain's inversion. In run route8 each chain holds 1489 or 1490
-flip-flops, with 11 lockup latches in all where a chain passes from one
-clock branch to the next.
+The scan pins work as the datasheet, section 8.2 gives, and the eight
+chains shift at 10 ns. ``test_mode`` and ``test_scan_en`` are held high for
+the whole shift. The chains include the ``pclk`` registers, and they invert
+because every scan flip-flop has only an inverted output, so the test
+patterns must expect each chain's inversion. In run route8 each chain
+holds 1489 or 1490 flip-flops, with 11 lockup latches in all where a chain
+passes from one clock branch to the next.
 
 ``pclk`` must be driven in shift mode by the same tester clock as ``clk``,
 with the same edges, because the shift constraints time no hold between
@@ -187,21 +166,15 @@ functional ``clk`` period (909 ps) from or to each pin.
 5.2  Memory BIST
 ----------------
 
-BIST runs on ``clk`` at 909 ps and starts on a rising edge of
-``test_bist_en``, which is then held high for the whole run. It may also be
-started over APB by a write of 1 to ``CTRL.BIST_START``. ``test_bist_en``
-must be raised only while ``STATUS.IDLE`` is 1, because the block does not
-refuse it as it refuses an APB start. A run takes 2560 ``clk`` cycles of
-march plus at most 8, that is up to 2.33 us at 909 ps.
+BIST runs on ``clk`` at 909 ps. Its start from ``test_bist_en`` or over
+APB, the state in which the pin may rise, its results and the descriptor
+reload that must follow it are given in the datasheet, section 8.3. A run
+lasts up to 2.33 us at 909 ps, from the cycle count of the specification,
+section 9.
 
-At the end ``test_bist_done`` rises, and ``test_bist_fail`` is high if any
-read mismatched. Both stay until the next start or reset, and
-``BIST_MAP`` over APB gives one fail bit per macro. The two outputs are
-static pins with no hold relation, so the test controller should take
-``test_bist_fail`` once ``test_bist_done`` has been seen high in a later
-cycle. BIST overwrites the descriptors, maps and banks and resets the
-functional state as ``rst_n`` does, so software must load the descriptors
-again.
+``test_bist_done`` and ``test_bist_fail`` are static pins with no hold
+relation, so the test controller should take ``test_bist_fail`` once
+``test_bist_done`` has been seen high in a later cycle.
 
 6  Supplies and bumps
 =====================
@@ -284,17 +257,20 @@ the clocks and case analysis of each mode's SDC.
 8  What the block does not check
 ================================
 
-The block relies on its neighbours for the cases below and flags none of
+The block relies on its neighbours and on software for the rules listed
+below and flags no breach of them, so chip-level verification must cover
 them.
 
-* A return for an outstanding tag is taken as that request's data, whatever
-  its contents or timing. Only a return for a tag that is not outstanding
-  is dropped (``TAG``).
-* A late cache that keeps ``req_ready`` high past 48 unanswered requests
-  is not detected.
-* Base entries out of ascending order, and a descriptor whose
-  ``reciprocal`` is not ``floor(2**20 / P)``, give undefined results.
-* Attribute reads of ordinals not yet streamed return whatever the bank
-  half holds.
-* ``test_bist_en`` raised while busy, an ``rst_n`` or ``presetn`` pulse
-  shorter than 40 ns, and a neighbour that does not reset with ``rst_n``.
+====================================================  ===============================
+Rule                                                  Given in
+====================================================  ===============================
+the cache's answer bound                              datasheet, section 3.2
+each return with the tag and data of its own          datasheet, sections 3.1 and 3.3
+request
+base entries in ascending order and each              specification, section 3.2
+descriptor's ``reciprocal``
+attribute reads of streamed ordinals only             datasheet, section 5.2
+``test_bist_en`` raised only while ``IDLE`` is 1      datasheet, section 8.3
+the minimum lengths of ``rst_n`` and ``presetn``      datasheet, section 9.2
+the neighbours' own reset with ``rst_n``              datasheet, section 9.4
+====================================================  ===============================

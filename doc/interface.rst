@@ -375,7 +375,7 @@ Port                Dir  Width  Function
 
 ``test_mode`` opens every clock gate. With ``test_scan_en`` also high, the
 eight scan chains shift from ``test_scan_in[k]`` to ``test_scan_out[k]``
-on ``clk``. Every flip-flop is on a chain, and the chains invert. The
+on ``clk``. Every flip-flop of the design is on a chain (the spare flip-flops of the layout are not), and the chains invert. The
 chains are stitched in layout, so the RTL drives ``test_scan_out`` to 0.
 The chains and the tester timing are given in the specification, section
 11.4.

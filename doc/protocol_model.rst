@@ -243,5 +243,5 @@ the RTL.
    as entries it never overflows.
 9. After ``rst_n`` the block ignores returns and ``attr_release`` until it
    leaves reset. The cache must drop this block's reads and the shader its
-   tile before then (specification 7). A 40 ns ``rst_n`` gives them at
-   least 40 ``clk`` cycles.
+   tile before then (interface datasheet 9.4). A 40 ns ``rst_n`` gives
+   them at least 40 ``clk`` cycles.

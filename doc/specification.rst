@@ -275,7 +275,7 @@ The block is laid out flat in ASAP7 on a 264.87 x 176.58 um die. The 14
 macros of section 5 stand on the edges where their data enters and leaves,
 a grid from the M1 rails to an M9 mesh takes power from bumps above the
 block, one clock tree serves each clock, and eight scan chains run through
-every flip-flop. Signals route on M2 to M7. A figure measured on a layout
+every flip-flop but the spares. Signals route on M2 to M7. A figure measured on a layout
 names the run that made it (``runs/``).
 
 11.1  Floorplan
