@@ -19,6 +19,14 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
 
+# The written SDC keeps the port budgets' reference registers that the
+# tree step chose on estimated wires, while sign-off chooses them again on
+# the extracted parasitics. Route9's ECO read +9.22 ps of hold where
+# sign-off read +5.8 ps, on ret_data[250]. The constraints are read again
+# here, so that the repair measures the ports as sign-off does.
+set ::clock_tree_built 1
+source $::env(SAUMUR_SDC)
+
 puts "eco: before"
 report_worst_slack -max
 report_worst_slack -min
@@ -60,7 +68,7 @@ utl::report [format "eco: %d flavour changes; %d clock pins over %d ps at TT, %d
 if {![llength $clock_over] && $worst_setup >= $::env(ECO_SETUP_FLOOR) && $worst_hold >= $::env(ECO_HOLD_FLOOR)} {
     utl::report "eco: flavour changes only, no cell moved or added, the routing is kept"
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-    file copy -force $::env(RESULTS_DIR)/$eco_input.sdc $::env(RESULTS_DIR)/5_route.sdc
+    orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
     exit 0
 }
 
@@ -216,4 +224,4 @@ if {![design_is_routed]} {
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(RESULTS_DIR)/$eco_input.sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
