@@ -88,9 +88,11 @@ def trace(odb_path, out_path):
             chain["inversions"] += inversions
             chain["lockups"] += latches
 
-    flops = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH"))
+    # Spare flip-flops stay off the chains (flow/spares.tcl).
+    scan = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+    spares = sum(1 for inst in scan if inst.getName().startswith("spare_"))
     with open(out_path, "w") as out:
-        json.dump({"chains": chains, "flops": flops}, out, indent=1)
+        json.dump({"chains": chains, "flops": len(scan) - spares, "spares": spares}, out, indent=1)
 
 
 def database_chains(odb_path, scratch):
@@ -206,6 +208,7 @@ def main():
         failures.append(f"the database chains hold {total} of {expected['flops']} scan flops")
 
     print(f"{cycles} shift cycles at 10 ns, test_mode=1 test_scan_en=1")
+    print(f"{expected['flops']} scan flops of the design, {expected.get('spares', 0)} spare flops off the chains")
     print(f"{'chain':<6}{'database':>10}{'parity':>8}{'lockups':>9}{'simulated':>11}{'parity':>8}  result")
     for index, chain in enumerate(chains):
         parity = chain["inversions"] % 2
