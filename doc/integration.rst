@@ -100,8 +100,8 @@ one ``clk`` period from or to the pin, and have no hold requirement.
 
 The Liberty models of section 7 describe the block from its pins, with the
 clock insertion delay included. The figures below were read from the
-committed models in ``views/`` (commit 9f58ad1, the routed database of run
-route8 that run full9 signed off) by ``scripts/model_figures.py``: the
+committed models in ``views/`` (commit 2f9abf7, the routed database of
+run route9 after its ECO) by ``scripts/model_figures.py``: the
 worst setup and hold constraint of each port group over its pins and both
 edges, and clock-to-output at the 5.76 fF column, in func mode. The models
 carry no derate, so the chip's own derates apply to them. A negative setup
@@ -110,19 +110,19 @@ time means that data may arrive after the clock edge at the pin.
 ==========================  ==================  ==================
 Figure                      Slow (0.63 V)       Fast (0.77 V)
 ==========================  ==================  ==================
-``clk`` insertion delay     268 to 415 ps       172 to 284 ps
-``pclk`` insertion delay    51 to 64 ps         34 to 42 ps
-``run_`` setup, hold        39 ps, 200 ps       -31 ps, 152 ps
-``ret_`` setup, hold        30 ps, 221 ps       10 ps, 154 ps
-``req_`` setup, hold        61 ps, 190 ps       -17 ps, 150 ps
-``attr_`` setup, hold       -111 ps, 201 ps     -108 ps, 150 ps
-``pix_`` setup, hold        7 ps, 191 ps        -33 ps, 151 ps
-``apb_`` setup, hold        195 ps, 0 ps        85 ps, 11 ps
-``run_`` clock to output    486 to 493 ps       303 to 304 ps
-``req_`` clock to output    460 to 533 ps       288 to 318 ps
-``attr_`` clock to output   440 to 507 ps       271 to 312 ps
-``pix_`` clock to output    451 to 560 ps       282 to 330 ps
-``apb_`` clock to output    174 to 218 ps       97 to 117 ps
+``clk`` insertion delay     273 to 414 ps       178 to 281 ps
+``pclk`` insertion delay    52 to 64 ps         34 to 42 ps
+``run_`` setup, hold        29 ps, 196 ps       -19 ps, 153 ps
+``ret_`` setup, hold        27 ps, 227 ps       12 ps, 157 ps
+``req_`` setup, hold        78 ps, 189 ps       -8 ps, 146 ps
+``attr_`` setup, hold       -108 ps, 193 ps     -103 ps, 147 ps
+``pix_`` setup, hold        -1 ps, 179 ps       -27 ps, 140 ps
+``apb_`` setup, hold        198 ps, -3 ps       86 ps, 10 ps
+``run_`` clock to output    478 to 484 ps       298 to 299 ps
+``req_`` clock to output    459 to 532 ps       286 to 316 ps
+``attr_`` clock to output   440 to 496 ps       270 to 307 ps
+``pix_`` clock to output    448 to 551 ps       279 to 322 ps
+``apb_`` clock to output    170 to 212 ps       95 to 115 ps
 ==========================  ==================  ==================
 
 5  Test
@@ -135,7 +135,7 @@ The scan pins work as the datasheet, section 8.2 gives, and the eight
 chains shift at 10 ns. ``test_mode`` and ``test_scan_en`` are held high for
 the whole shift. The chains include the ``pclk`` registers, and they invert
 because every scan flip-flop has only an inverted output, so the test
-patterns must expect each chain's inversion. In run route8 each chain
+patterns must expect each chain's inversion. In runs route8 and route9 each chain
 holds 1489 or 1490 flip-flops, with 11 lockup latches in all where a chain
 passes from one clock branch to the next.
 
@@ -145,7 +145,7 @@ the two clocks.
 
 Each scan port is timed against the clock of the register at its end of
 the chain, as below, from the same reference register as the interface
-budgets. In the signed-off layout (run route8) chain 7 ends in the APB
+budgets. In runs route8 and route9 chain 7 ends in the APB
 registers, so ``test_scan_out[7]`` is timed against ``pclk``, and every
 other scan port against ``clk``. Because both clocks share the tester's
 edges in shift, the tester timing is the same for all. The tester drives ``test_scan_in`` from

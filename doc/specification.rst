@@ -675,6 +675,8 @@ synthesized                           32              9574aa6  80,966  ``route4`
 synthesized                           32              5b6f2ba  81,006  ``route8``
 routed, without taps, fill or macros  32              9e25db4  91,519  ``route3``
 routed, without taps, fill or macros  32              33a4137  81,647  ``route8``
+routed, without taps, fill or macros  32              85e5efe  84,627  ``route9``
+spare cells, in the routed netlist    32              19b4d79  975     ``route9``
 ====================================  ==============  =======  ======  ===========
 
 ``BASE_DEPTH`` is 32, the bottom of its range, because it comes nearest the
@@ -685,7 +687,10 @@ more in ``u_regs`` and 171 fewer in ``u_gather``. Layout adds the clock
 tree and the repair buffers (4,812 hold buffers after the tree of run
 ``route3``). Run ``route8``, signed off in run ``full9``, adds fewer: its
 hold repair after the tree keeps a margin of 10 ps instead of 25, and
-the RTL writes the lanes' sum as a carry-save tree (commit 453bbdd).
+the RTL writes the lanes' sum as a carry-save tree (commit 453bbdd). Run
+``route9`` adds 975 spare cells (section 11.6, 96.2 um2, 0.8% of its
+12,113.4 um2 of standard cells) and about 1,900 hold buffers more than
+route8, from the repair at global route that keeps 15 ps.
 
 The cells of each unit are listed below, counted by
 ``scripts/cell_count.py`` from the synthesized netlist of run ``route4``

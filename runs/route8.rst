@@ -510,6 +510,12 @@ the two run buffers' SRAM clock buffers to SL for hold::
 Its repair ended at setup +17.06 ps and hold +6.02 ps. The route, with
 the pin of section 4's stop in the list of rerouted instances, passed
 without a DRT-1231 stop and ended clean (215, 142, 142 and 0 violations).
+That list had been left in the build folder by the earlier runs of
+section 4, so this round did not start from an empty list. A
+``make signoff`` from a clean clone of commit dd36fc5, in an empty build
+folder, stopped at the same pin in the first attempt of this round and
+routed clean in the second, after rerouting that pin's instance; its
+figures were otherwise route8's, byte for byte.
 The second round, on the first round's routed result and its own
 parasitics, made 8 flavour changes, moved and added no cell and kept the
 routing::

@@ -131,6 +131,15 @@ route8     33a4137  ECO rounds    +17.27    0           +5.09     none      0   
 full9      9f58ad1  sign-off      +17.27    0           +5.09     none      0      81,647      11,870.5    make signoff on route8; PASS
 release3   dc6f707  sign-off      +17.27    0           +5.09     none      0      81,647      11,870.5    release run on route8; SIGNOFF
                                                                                                            PASS, release 1.2
+route9     19b4d79  clock tree    +23.32    none        none      none      none   none        n/a         spare cells; hold repair to
+                                                                                                           +0.9% area, 35 delay cells
+route9     19b4d79  global route  +22.44    0           +15.00    0         none   none        n/a         hold margin 15 ps: 2,433
+                                                                                                           endpoints, 2,437 buffers
+route9     19b4d79  detail route  +21.12    0           +0.32     0         0      84,611      12,111.5    base run; 975 spare cells
+route9     85e5efe  ECO rounds    +20.98    0           +9.22     none      0      84,627      12,113.4    7 flavour changes, 16 cells;
+                                                                                                           routed in one attempt
+full10     2f9abf7  sign-off      +20.98    0           +5.84     none      0      84,627      12,113.4    make signoff on route9; PASS;
+                                                                                                           hold under the +6 ps target
 =========  =======  ============  ========  ==========  ========  ========  =====  ==========  ==========  =============================
 
 Area is the standard-cell area, that is the cells of the Cells column
@@ -170,4 +179,6 @@ runs' memory BIST lines) and ``route7.rst``
 (the reset sweep fix, the tree step's clock splits and delay cells, the
 hold cells of the scan chains, and the whole run from a clean checkout)
 and ``route8.rst`` (the lane's carry-save sum, the hold margin of 10 ps,
-and the ECO's DRT-1231 stops).
+and the ECO's DRT-1231 stops) and ``route9.rst`` (where routing took the
+hold, the spare cells, the hold margin at global route, and sign-off run
+``full10``).

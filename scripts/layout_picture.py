@@ -25,6 +25,7 @@ COLOURS = {
 }
 OTHER = (190, 190, 190)
 MACRO = (40, 40, 40)
+SPARE = (0, 0, 0)
 BACKGROUND = (255, 255, 255)
 
 
@@ -79,6 +80,13 @@ for inst in block.getInsts():
 for inst in block.getInsts():
     if inst.getMaster().isBlock():
         fill(inst.getBBox(), MACRO, outline=True)
+
+# spare cells on top, one pixel taller each side so that a group shows
+pad = int(1 / scale) + 1
+for inst in block.getInsts():
+    if inst.getName().startswith("spare_"):
+        box = inst.getBBox()
+        fill(odb.Rect(box.xMin(), box.yMin() - pad, box.xMax(), box.yMax() + pad), SPARE)
 
 # ----------------------------------------------------------------------------
 # Write

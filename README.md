@@ -8,51 +8,65 @@ writes one ordinal per pixel into a pixel map, and gathers a 64-byte
 attribute record per ordinal from the attribute cache for the shader. It is
 one flat level, `saumur_vbr`, in ASAP7 at 1.1 GHz, with 14 SRAM macros.
 
-![Routed placement of run route8](doc/images/saumur_vbr_routed.png)
+![Routed placement of run route9](doc/images/saumur_vbr_routed.png)
 
-The picture is the signed-off database, run `route8` after its ECO
-(sign-off run `full9`): macros in dark grey, cells coloured by unit (ingest
-orange, base light blue, ordinal green, lane 0 yellow, lane 1 red, expand
-pink, gather blue, shade purple, registers grey).
+The picture is run `route9` after its ECO (sign-off run `full10`): macros
+in dark grey, cells coloured by unit (ingest orange, base light blue,
+ordinal green, lane 0 yellow, lane 1 red, expand pink, gather blue, shade
+purple, registers grey), and the 75 spare cell groups in black.
 `doc/images/saumur_vbr_placed.png` is run `ci2` at global placement, and
 `doc/images/saumur_vbr_ir.png` is the static drop at full load from
 release run `release3` (VDD left, VSS right, white none, red the worst pin),
 drawn by `scripts/ir_picture.py` (`make ir-picture`).
 
-**Status: signed off from one `make signoff`.** `make signoff` at commit
-9f58ad1 (sign-off run `full9`) kept the base run and the ECO of run
-`route8` by their input stamps, built the hand-off views, judged the
-routed GDS whole in all three modes and gave SIGNOFF PASS (29 checks pass;
-frozen, antenna, levels, faults and record not applicable there); the
-project's own checks then passed in the same target. Run `route8` is
-`make flow` from a clean checkout of commit 5b6f2ba in an empty build
-folder; its ECO stage, both rounds, ran again from the base run at commit
-33a4137, whose ECO scripts are those of 9f58ad1, so that the database is
-what a clean checkout of 9f58ad1 builds. The figures are in
-`runs/signoff.csv` and in the table below; the record is `runs/route8.rst`
-(sections 10 and 11).
+**Status: release 1.2 is signed off; release 1.3 is signed off by one
+`make signoff` but misses its own hold target by 0.2 ps, and has no
+release run yet.** Release 1.3 adds spare cells to the base layout, the
+interface datasheet (`doc/interface.rst`) and a base flow that keeps more
+hold margin. Run `route9`'s base run ran at commit 19b4d79 in a fresh clone and its
+ECO at commit 85e5efe; `make signoff` at commit 2f9abf7 (sign-off run
+`full10`) kept both by their input stamps, built the hand-off views, and
+gave SIGNOFF PASS in all three modes (29 checks pass; frozen, antenna, levels, faults and record
+not applicable there). Setup at SS is +20.98 ps, above the release's own
+target of +10 ps. Hold at FF is +5.84 ps, on `ret_data[250]` into
+`u_gather/ret_data_q[250]`, under the release's own target of +6 ps: the
+ECO measured the ports against reference registers that the tree step
+had chosen, where sign-off chooses them again on the extracted
+parasitics, and read +9.22 ps. Commit ae72fc3 makes the ECO read the
+constraints again after the parasitics (`runs/route9.rst`, section 5);
+it has not yet been run through a route. Route9's synthesis and
+floorplan were taken from run `route8`, whose inputs to those stages are
+the same files; every stage from global placement on ran in the clone. No
+`make signoff` has yet run from an empty build folder at a commit of
+release 1.3.
+The figures are in `runs/signoff.csv` and in the table below.
+The `make signoff` target then stopped in its own checks: the scan shift
+simulation shifted all eight chains correctly but counted the 75 spare
+flip-flops among the scan flops that the chains should hold. Commit
+7dc507e counts them apart, and `make own-checks` at that commit on the
+same database passed the scan shift and the four-state reset
+simulation; its power-ratio step had not ended when this landed, and
+`make power-reports` on the same database gave the ratios (8.8% idle,
+33.5% partial, PASS) and `make own-vt` the SLVT share (16.84%, PASS).
+`make own-checks-bad` and `make power-reports-bad`'s bad inputs failed as
+they must on release 1.2's and route9's databases.
 
-The release run `release3`, `signoff run signoff/saumur_vbr.toml
---release` from a clean checkout of commit dc6f707 on the same database,
-also passed, with the lock, the committed views and the record compared
-(Release 1.2, below).
+The release run of release 1.2, `release3`, `signoff run
+signoff/saumur_vbr.toml --release` from a clean checkout of commit dc6f707
+on route8's database, passed with the lock, the committed views and the
+record compared (Release 1.2, below).
 
-Route8 changes three things against route7 (release 1.1): the lanes'
-reciprocal sum is a carry-save tree, so that the `rtl` check proves every
-register with no point left to random cycles (commit 453bbdd); the hold
-repair's margin is 10 ps instead of 25 (commit 5b6f2ba), which placed
-2,360 hold delay cells after the tree where route7's repair placed over
-11,000, most on scan shift hops, and stopped at its area limit; and the
-ECO runs in two rounds, routes once a session and fails on any marker
-the router leaves. Sign-off runs
-`full6` and `full7` on route8 failed the port registers' clock skew: the
-ECO's data-side hold trim had slowed three clock buffers of the branch
-that clocks `u_ingest`'s `held_data` registers, which the tree step had
-left 27.6 ps from the mean (commit 2c4c547 keeps the trims off the clock
-tree; `runs/route8.rst`, section 9). Run `full8` (commit c4e24c5) passed,
-with setup +4.04 ps and hold +0.24 ps, on a database whose first ECO
-round had run at an older commit; the ECO ran again and `full9` is its
-sign-off.
+Route9 changes four things against route8 (release 1.2): 75 spare cell
+groups, placed after global placement (`flow/spares.tcl`, specification
+11.6); a hold margin of 15 ps in the repair at global route, because
+routing took up to 27 ps of hold from route8's base run (short nets read
+at about twice their routed capacitance at global route, clock branches
+routed 2 to 14 ps away from their estimate); an ECO that repairs hold to
+9 ps and routes whenever a round reads under 6 ps; and a base stamp that
+reads only the RTL list of `design.json`. Route9's base run ended with
+hold +0.32 ps (route8 -13.38 ps), and its ECO added 16 cells and made 7
+flavour changes, against 23 hold buffers and 58 flavour changes in
+route8's.
 
 The RTL was frozen at commit ed4aada. After freeze an RTL change needs a
 reason from a report, a review or a failing test. Two changes followed.
@@ -67,45 +81,48 @@ flow (`flow/floorplan.py`) and held by `scripts/check_floorplan.py`.
 | Figure | Value |
 |---|---|
 | Die | 264.87 x 176.58 um (3:2), 46,771 um2 |
-| Standard cells | 81,647 placed (run `route8`; taps, fill, decap and macros left out) |
+| Standard cells | 84,627 placed, 975 of them spare (run `route9`; taps, fill, decap and macros left out) |
 | Macros | 14, 13,247 um2 |
-| Utilization at global placement | 54.67% (run `route8`) |
-| Utilization after routing | 56.34% (cells, taps and macros over the core, `full9`) |
+| Utilization at global placement | 54.88% (run `route9`, spares included) |
+| Utilization after routing | 56.88% (cells, taps and macros over the core, `full10`) |
 
 ## Targets and results
 
-Each figure names the run that made it. `full9` is the sign-off run of
-`make signoff` on run `route8`, at commit 9f58ad1.
+Each figure names the run that made it. `full10` is the sign-off run of
+`make signoff` on run `route9`, at commit 2f9abf7. The project's own
+checks on that database are listed as own scripts.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | +17.27 ps, func and bist (+111 ps at TT) | full9 | met |
-| Hold at FF | >= 0 | +5.09 ps, func, bist and shift, over 8 ps of hold uncertainty and 5% derates | full9 | met |
-| Scan ports in shift, tester timing 0 to 4 ns | slack >= 0 | shift setup +494 ps; each scan port timed against the clock of its chain's end register | full9 | met |
-| Slew, capacitance, port buffers | Liberty's and the SDC's | met | full9 | met |
-| Clocks: propagated tree, edges, port registers | sign-off `clocks` | 36.8 ps worst clock pin slew at TT; skew 112 ps; port skew 28.2 ps (limit 45.45) | full9 | met |
-| Routing on M2 to M7, no marker, open or short | 0 | no marker, open or short | full9 | met |
-| DRC (the flow's KLayout deck) | no new class of marker | 0 violations; 83,847 markers in 17 rules that stock blocks also break are not judged | full9 | met |
-| LVS (metal traced to every pin) | clean | clean | full9 | met |
-| Equivalence, final against synthesized netlist | proved | proved, with the scan enable and test mode at 0 | full9 | met |
-| Final netlist against the RTL (`rtl` check) | every register and macro input | proved, no point left to random cycles | full9 | met |
-| Gate simulation, synthesized and final netlists, BIST run and reset sweep included | every run passes | 22 of 22 items pass, each from three random starts and all ones | full9 | met |
-| Static IR drop at full load, bumps at 50 um | <= 2.4% per rail | VDD 2.27% (15.9 mV), VSS 2.09% (14.6 mV) | full9 | met |
-| Power at full load | figure only | 159.8 mW, macros at the locked figures included (estimate); clock 18.6 mW | full9 | measured |
-| Idle and partial standard-cell power | <= 15% and <= 40% of full | 8.9% and 33.6% (51.4 mW full; clock 18.6 mW full and 2.67 mW idle) | own script on route8 (`full9`'s `make signoff`) | met |
-| SLVT share | <= 28% of cells | 17.50% (14,285 of 81,647) | own script on route8 | met |
-| Scan | eight chains, shift through every chain | 8 chains of 1489 or 1490 flops, 11 lockup latches, shifted on the routed netlist | own script on route8 | met |
-| No unknown control output after reset | four-state simulation | passes | own script, RTL of 9f58ad1 | met |
-| Reset sweep, `presetn` and `rst_n` over a whole APB handshake | no miss | 227 points, 0 misses (RTL and both netlists) | full9 | met |
-| Runs per kcycle in a tile | >= 2000 | 2467 | full9 | met |
-| Pixels per kcycle in a tile | >= 8000 | 9869 | full9 | met |
-| Returns per kcycle in a tile | >= 1000 | 1000 | full9 | met |
-| Sustained tile period | <= 300 cycles | 287 | full9 | met |
-| Full load in every cycle (both lanes, a return, a read) | the power window | 199 cycles, 6886 to 7066 ns of the workload run | full9 | met |
-| Coverage, lines and branches | >= 90% | 99.6% and 99.5% | full9 | met |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 | full9 | met |
-| Outline | 3:2, <= 46,800 um2 | 264.87 x 176.58 um, 46,771 um2, 1.500 | full9 | met |
-| Cells | about 50,000 (ceiling 100,000) | 81,006 synthesized, 81,647 placed; the plan is corrected in the specification, section 11.5 | full9 | over plan, under ceiling |
+| Core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | +20.98 ps, func and bist (+112.9 ps at TT) | full10 | met |
+| Setup margin of release 1.3 | >= +10 ps at SS | +20.98 ps | full10 | met |
+| Hold at FF | >= 0 | +5.84 ps func and bist, +9.37 ps shift, over 8 ps of hold uncertainty and 5% derates | full10 | met |
+| Hold margin of release 1.3, for a chip's flat timing | >= +6 ps at FF | +5.84 ps at `ret_data[250]` into `u_gather/ret_data_q[250]` | full10 | missed by 0.16 ps |
+| Scan ports in shift, tester timing 0 to 4 ns | slack >= 0 | shift setup +482 ps; each scan port timed against the clock of its chain's end register | full10 | met |
+| Slew, capacitance, port buffers | Liberty's and the SDC's | met | full10 | met |
+| Clocks: propagated tree, edges, port registers | sign-off `clocks` | 43.8 ps worst clock pin slew at TT; skew 107 ps; port skew 33.9 ps (limit 45.45) | full10 | met |
+| Routing on M2 to M7, no marker, open or short | 0 | no marker, open or short | full10 | met |
+| DRC (the flow's KLayout deck) | no new class of marker | 0 violations; 84,349 markers in 18 rules that stock blocks also break are not judged | full10 | met |
+| LVS (metal traced to every pin) | clean | clean | full10 | met |
+| Equivalence, final against synthesized netlist | proved | proved, with the scan enable and test mode at 0, spare cells in the netlist | full10 | met |
+| Final netlist against the RTL (`rtl` check) | every register and macro input | proved, no point left to random cycles | full10 | met |
+| Gate simulation, synthesized and final netlists, BIST run, reset sweep and collision run included | every run passes | 24 of 24 items pass, each from three random starts and all ones | full10 | met |
+| Static IR drop at full load, bumps at 50 um | <= 2.4% per rail | VDD 2.27% (15.9 mV), VSS 1.82% (12.8 mV) | full10 | met |
+| Power at full load | figure only | 159.8 mW, macros at the locked figures included (estimate); clock 18.5 mW | full10 | measured |
+| Idle and partial standard-cell power | <= 15% and <= 40% of full | 8.8% and 33.5% (51.5 mW full; clock 18.5 mW full and 2.61 mW idle) | `make power-reports` on route9; `make own-checks`' ratio step had not ended when this landed | met |
+| SLVT share | <= 28% of cells | 16.84% (14,252 of 84,627) | own script on route9 | met |
+| Scan | eight chains, shift through every chain | 8 chains of 1489 or 1490 flops, 11 lockup latches, shifted on the routed netlist; 75 spare flops off the chains | own script on route9, commit 7dc507e | met |
+| No unknown control output after reset | four-state simulation | passes | own script, RTL of 7dc507e | met |
+| Reset sweep, `presetn` and `rst_n` over a whole APB handshake | no miss | 227 points, 0 misses (RTL and both netlists) | full10 | met |
+| Runs per kcycle in a tile | >= 2000 | 2467 | full10 | met |
+| Pixels per kcycle in a tile | >= 8000 | 9869 | full10 | met |
+| Returns per kcycle in a tile | >= 1000 | 1000 | full10 | met |
+| Sustained tile period | <= 300 cycles | 287 | full10 | met |
+| Full load in every cycle (both lanes, a return, a read) | the power window | 199 cycles, 6886 to 7066 ns of the workload run | full10 | met |
+| Coverage, lines and branches | >= 90% | 99.6% and 99.5% | full10 | met |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 | full10 | met |
+| Outline | 3:2, <= 46,800 um2 | 264.87 x 176.58 um, 46,771 um2, 1.500 | full10 | met |
+| Cells | about 50,000 (ceiling 100,000) | 81,006 synthesized, 84,627 placed with 975 spare cells; the plan is corrected in the specification, section 11.5 | full10 | over plan, under ceiling |
 
 Power and IR drop rest on the fakeram models' Liberty and the locked macro
 power figures, and paths through the macros on their typical-only timing
@@ -115,62 +132,68 @@ views, so those figures are estimates. Run records and the run table are in
 ## Closed and open
 
 Closed: the specification with its physical plan (`doc/specification.rst`,
-section 11), the review table (`doc/design_review.rst`), the protocol
+section 11), the interface datasheet (`doc/interface.rst`: ports,
+transfers, registers, resets and the 25 collision cases, each with its
+bench test), the review table (`doc/design_review.rst`), the protocol
 models (`doc/protocol_model.rst`), the RTL of every unit at full size, the
-testbench and reference model with the reset sweep in its run list, the
-constraints of the three modes, the flow from RTL to GDS with the designed
-floorplan, grid, scan chains and clock tree, an ECO stage of two rounds
-that trims by threshold flavour and keeps the routing where that closes,
-the hand-off views, the power reports by group at the three loads, and
-SIGNOFF PASS from one `make signoff` (run `full9`) with the own checks
-passing on the same database and `runs/signoff.csv` recorded from it.
-`signoff/pending` is empty.
+testbench and reference model with the reset sweep and the collision run
+in its run list, the constraints of the three modes, the flow from RTL to
+GDS with the designed floorplan, grid, scan chains, clock tree and spare
+cells, an ECO stage of two rounds that trims by threshold flavour and
+keeps the routing where that closes, the hand-off views, and the power
+reports by group at the three loads. `signoff/pending` is empty.
 
-Closed by cause since release 1.1 (`runs/route8.rst`):
+Closed since release 1.2 (`runs/route9.rst`):
 
-- the `rtl` check's 39 points on random cycles: the lanes' six-operand sum
-  is written as a carry-save tree, and every point is proved (section 1);
-- the hold repair at its 5% area limit (RSZ-0064): the margin of 25 ps put
-  a cell on nearly every scan shift hop; at 10 ps route8's tree step
-  repaired 2,118 hold endpoints for +0.8% area (sections 2 and 3). It
-  still ends with RSZ-0064, at `u_shade/shade_attr_address[5]`, well
-  under the area limit, and 29 delay cells on short paths' own pins
-  (`flow/hold_mend.tcl`) leave no endpoint below zero;
-- the port registers' clock skew of `full6` and `full7`: the ECO's
-  data-side hold trim changed the flavour of launch-clock buffers; it now
-  leaves every cell that drives a clock net alone, and the port-skew trim
-  measures as sign-off does (sections 9 and 10);
-- the ECO's routing: one detailed route a session, a failure on any
-  marker left, and a new session that reroutes every net of a pin's
-  instance after a DRT-1231 stop. The guard that fails the stage on a
-  marker is seen to fail on a bad input by `make own-route-guard-bad`
-  (part of `make ci` and `make own-checks-bad`).
+- spare cells: 75 groups of 13 cells on a 20 um grid and beside `u_bist`,
+  inputs tied low, off the scan chains; the floorplan check counts them by
+  region and fails on a layout without them (`make floorplan-check-bad`,
+  part of `make ci`);
+- hold lost in routing: routing took up to 27 ps from route8's base run,
+  because the estimate at global route reads short nets at about twice
+  their routed capacitance and the clock branches route 2 to 14 ps away
+  from their estimate. The repair at global route keeps 15 ps, and
+  route9's base run ended with hold +0.32 ps and no endpoint below zero
+  (route8: -13.38 ps); the ECO then added 16 cells and made 7 flavour
+  changes (sections 1, 3, 4);
+- the ECO's attempt logs of a stopped route are cleared at the start of
+  each ECO run;
+- `make power-reports-bad` on release 1.2's database (`full9`): both bad
+  inputs failed, as they must;
+- the run table has a standard-cell area column (`runs/runs.rst`);
+- `make ci` runs the function checks beside synthesis and placement:
+  22.7 min in a clean clone with an empty HOME at commit 19b4d79, against
+  25.1 min before.
 
 Open:
 
-- The cause of DRT-1231 at `u_gather/queue_entry[10][41]`'s SE pin is
-  not found. The router's source raises it when none of a pin's access
-  points lies inside the routing worker's box after it has taken the pin
-  into one of that worker's nets; which net did so is not read. Since
-  commit be4fbcc the pin's instance is rerouted with the touched nets, and
-  route8's second ECO routed clean in one attempt with it (section 10).
-- Hold at FF is +5.09 ps in `full9`, on `u_gather/ret_data_q[241]` into
-  `u_bank7`'s `wd_in[49]`, over the SDC's 8 ps of hold uncertainty and the
-  5% derates. Inside a chip's flat timing a block can read a few
-  picoseconds less hold than alone; no chip-level run has judged that.
-- The ECO's attempt logs of a stopped route are kept in the ECO's log
-  folder from run to run: `5_6_eco_round2_attempt1.log` of route8's
-  folder is from a run before section 10's, which needed no retry.
-- `make power-reports-bad` was last run on route3's database.
-
-The project's own checks on route8's database: `make signoff` ran them
-after `full9` and all four passed (scan shift through the eight chains,
-the four-state reset simulation on the RTL, the power ratios and the SLVT
-share), and the whole target ended with status 0. `make power-reports`
-on the same database gives the same ratios by group (`runs/power.rst`),
-and `make own-checks-bad` on it failed each bad input as it must. The
-four-state simulation runs on copies of the macro models without their
-access counters, which Icarus cannot read.
+- Hold at FF is +5.84 ps in `full10`, 0.16 ps under release 1.3's own
+  target of +6 ps, on `ret_data[250]` into `u_gather/ret_data_q[250]`.
+  The ECO read +9.22 ps there, because it timed the ports against the
+  reference registers that the tree step had chosen on estimated wires;
+  sign-off chooses them again on the extracted parasitics, for each
+  corner. With the constraints sourced again after the parasitics, the
+  same database reads +5.16 ps in the ECO's session. Commit ae72fc3 makes
+  the ECO do so; the ECO and `make signoff` have not run at that commit.
+- `make ci` is still over its 20-minute aim. Its critical path is
+  synthesis (about 6 min), floorplan (2 min), global placement (8 min)
+  and the early sign-off run on the placed database (6.3 min), each of
+  which needs the one before it.
+- The cause of DRT-1231 at `u_gather/queue_entry[10][41]`'s SE pin in
+  route8's ECO is not found. The router's source raises it when none of a
+  pin's access points lies inside the worker's box after the worker has
+  taken the pin, which it does for every pin whose global-route pin lies
+  in the box; the pin's one access point lies on its right M1 strip,
+  1.2 um from its cell's origin. Route8's ECO was not routed again to
+  read the router's debug output for that worker: only one detailed route
+  runs at a time, and the time went to route9. Route9's ECO routed in its first attempt with an empty list of
+  earlier stops. The new-session reroute stays as the guard.
+  `runs/route8.rst`, section 10, is corrected: route8's ECO of section 10
+  routed in one attempt only because the stop list of an earlier run was
+  still in its build folder.
+- Release 1.3 needs its release run, and the physical plan's measured
+  figures (specification, section 11) are still those of runs route3,
+  route4 and full2; they are renewed from that run.
 
 ## Hand-off views
 
@@ -178,20 +201,31 @@ access counters, which Icarus cannot read.
 the ECO stage, the GDS, the abstract LEF, Liberty models at the slow and
 fast corners (one session a corner, without the clock ports' driving
 cells), the netlists with and without supply pins, the SPEF and the SDC of
-each mode (`doc/integration.rst`). Its cross-checks passed on route8's
-database; on the fast model every clock-to-output is shorter than on the
+each mode (`doc/integration.rst`). Its cross-checks passed on route9's
+database after its ECO; on the fast model every clock-to-output is shorter than on the
 slow one. The LEF and the two Liberty models are committed in `views/`
 (`make handoff-views`), each naming its generator, and sign-off holds them
 to the layout under `[[rebuilt]]`; `make signoff` builds them before its
-run. The committed views are those of the signed-off database (commit
-9f58ad1); their port timing is in `doc/integration.rst`, section 4.3,
+run. The committed views are those of route9's ECO database, which
+`full10` signed off (commit 2f9abf7); their port timing is in `doc/integration.rst`, section 4.3,
 read by `scripts/model_figures.py`.
 
-## Release 1.2
+## Releases
+
+Release 1.3 is not yet made: its release run has not run, and its hold
+target is open (above). The releases made so far are listed below.
+
+| Release | Commit | Layout | Sign-off run | Release run |
+|---|---|---|---|---|
+| 1.2 | dc6f707 | `route8` with the ECO of commit 33a4137 | `full9` | `release3` |
+| 1.1 | 6402ccf | `route7` | `full5` | `release2` |
+| 1.0 | 88f6d19 | `eco5` | `full4` | `release1` |
+
+### Release 1.2
 
 Release 1.2 is commit dc6f707: the RTL of route8, the layout of run
 `route8` with the ECO of commit 33a4137, the views in `views/`, and the
-sign-off record of run `full9` in `runs/signoff.csv`. The release run
+sign-off record of run `full9` in that commit's `runs/signoff.csv`. The release run
 `release3`, `signoff run signoff/saumur_vbr.toml --release -j 12` from a
 clean checkout of that commit on the same database, gave:
 
@@ -228,7 +262,7 @@ protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks, flow to global placement, early sign-off, floorplan check, the ECO routing guard's bad inputs (`.ci/run` calls it) |
+| `make ci` | the test command: function checks beside the flow to global placement, early sign-off, floorplan check, and the bad inputs of the ECO routing guard and the floorplan check (`.ci/run` calls it) |
 | `make check` | lock, design, bench, coverage and mutants |
 | `make place` | synthesis, floorplan and global placement into `build/flow` |
 | `make flow` | the whole flow to GDS: the base run, then the ECO stage on its routed database |
