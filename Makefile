@@ -41,14 +41,21 @@ early: place
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# The function checks run beside synthesis and placement; the early run
-# follows on the placed database with the threads that they leave.
+# The function checks and the bad inputs run beside synthesis and
+# placement. The early run and the floorplan check then share the placed
+# database.
 CI_EARLY_THREADS ?= 12
 
+.PHONY: ci-early ci-floorplan
+
 ci:
-	$(MAKE) --no-print-directory -j 2 check place
+	$(MAKE) --no-print-directory -j 4 check place own-route-guard-bad floorplan-check-bad
+	$(MAKE) --no-print-directory -j 2 ci-early ci-floorplan
+
+ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(CI_EARLY_THREADS) --out build/signoff/early
-	$(MAKE) --no-print-directory own-route-guard-bad floorplan-check-bad
+
+ci-floorplan:
 	python3 scripts/check_floorplan.py $(PLACED_ODB)
 
 # ----------------------------------------------------------------------------
