@@ -25,9 +25,20 @@ HANDOFF_EXPECTED = STA-1111\|STA-1140\|STA-1212
 handoff_step = $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(1).log; echo "handoff: step $(1) failed"; exit 1; }; \
     if grep WARNING $(HANDOFF_LOGS)/$(1).log | grep -v '$(HANDOFF_EXPECTED)'; then echo "handoff: step $(1) warned"; exit 1; fi
 
-.PHONY: handoff handoff-views
+.PHONY: handoff handoff-build handoff-views
+
+# The views are built again when the routed layout or a hand-off script
+# changes, so that make signoff after make handoff does not repeat them.
+HANDOFF_INPUTS = $(addprefix $(HANDOFF_RESULTS)/6_final.,odb gds spef) \
+                 $(wildcard flow/handoff*.tcl) flow/handoff_check.py flow/handoff.mk
+HANDOFF_STAMP  = $(HANDOFF_DIR)/inputs.stamp
 
 handoff:
+	@if test -f $(HANDOFF_DIR)/saumur_vbr_fast.lib && \
+	    python3 scripts/stamp.py check $(HANDOFF_STAMP) $(HANDOFF_INPUTS); then :; else \
+	    $(MAKE) --no-print-directory handoff-build; fi
+
+handoff-build:
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_LOGS)
 	for input in odb gds spef; do \
@@ -62,6 +73,7 @@ handoff:
 # checks
 	$(call handoff_step,check,$(HANDOFF_PYTHON) flow/handoff_check.py $(HANDOFF_RESULTS) $(HANDOFF_DIR))
 	cat $(HANDOFF_LOGS)/check.log
+	python3 scripts/stamp.py write $(HANDOFF_STAMP) $(HANDOFF_INPUTS)
 
 # The committed views that sign-off holds to the layout under [[rebuilt]]
 handoff-views:
