@@ -100,8 +100,8 @@ one ``clk`` period from or to the pin, and have no hold requirement.
 
 The Liberty models of section 7 describe the block from its pins, with the
 clock insertion delay included. The figures below were read from the
-committed models in ``views/`` (commit 2f9abf7, the routed database of
-run route9 after its ECO) by ``scripts/model_figures.py``: the
+committed models in ``views/`` (commit c53c568, the routed database of
+run route10 after its ECO, release 1.3) by ``scripts/model_figures.py``: the
 worst setup and hold constraint of each port group over its pins and both
 edges, and clock-to-output at the 5.76 fF column, in func mode. The models
 carry no derate, so the chip's own derates apply to them. A negative setup
@@ -112,8 +112,8 @@ Figure                      Slow (0.63 V)       Fast (0.77 V)
 ==========================  ==================  ==================
 ``clk`` insertion delay     273 to 414 ps       178 to 281 ps
 ``pclk`` insertion delay    52 to 64 ps         34 to 42 ps
-``run_`` setup, hold        29 ps, 196 ps       -19 ps, 153 ps
-``ret_`` setup, hold        27 ps, 227 ps       12 ps, 157 ps
+``run_`` setup, hold        29 ps, 196 ps       -19 ps, 151 ps
+``ret_`` setup, hold        27 ps, 216 ps       13 ps, 154 ps
 ``req_`` setup, hold        78 ps, 189 ps       -8 ps, 146 ps
 ``attr_`` setup, hold       -108 ps, 193 ps     -103 ps, 147 ps
 ``pix_`` setup, hold        -1 ps, 179 ps       -27 ps, 140 ps
@@ -135,7 +135,7 @@ The scan pins work as the datasheet, section 8.2 gives, and the eight
 chains shift at 10 ns. ``test_mode`` and ``test_scan_en`` are held high for
 the whole shift. The chains include the ``pclk`` registers, and they invert
 because every scan flip-flop has only an inverted output, so the test
-patterns must expect each chain's inversion. In runs route8 and route9 each chain
+patterns must expect each chain's inversion. In runs route8, route9 and route10 each chain
 holds 1489 or 1490 flip-flops, with 11 lockup latches in all where a chain
 passes from one clock branch to the next.
 
@@ -145,7 +145,7 @@ the two clocks.
 
 Each scan port is timed against the clock of the register at its end of
 the chain, as below, from the same reference register as the interface
-budgets. In runs route8 and route9 chain 7 ends in the APB
+budgets. In runs route8, route9 and route10 chain 7 ends in the APB
 registers, so ``test_scan_out[7]`` is timed against ``pclk``, and every
 other scan port against ``clk``. Because both clocks share the tester's
 edges in shift, the tester timing is the same for all. The tester drives ``test_scan_in`` from

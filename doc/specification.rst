@@ -284,22 +284,22 @@ names the run that made it (``runs/``).
 The die is sized from the synthesized netlist at a utilization of 54% and
 an aspect of 3:2, and has been fixed since the RTL freeze.
 ``flow/floorplan.py`` measures the areas below after the flow has removed
-logic without loads. The figures are those of the plan of run ``route4``.
+logic without loads. The figures are those of the plan of run ``route10``.
 
 ===============  ==========  ===========================================================
 Item             Area (um2)  Measured as
 ===============  ==========  ===========================================================
-standard cells   11,073.3    flip-flops as their scan twins (11,915), synthesis buffers
+standard cells   11,117.4    flip-flops as their scan twins (11,916), synthesis buffers
                              at 60%, one BUFx2 for each port but the two clocks
 taps, endcaps    171.9       two endcaps per row and one tap per 36 um of row
 macros           13,246.8    4 x 33.25 x 46.80 plus 10 x 16.72 x 42.00
-sum              24,492.0
+sum              24,536.1
 ===============  ==========  ===========================================================
 
-At 54% the sum needs 24,492.0 / 0.54 = 45,355.6 um2 of core. The core sits
+At 54% the sum needs 24,536.1 / 0.54 = 45,437.2 um2 of core. The core sits
 2.16 um inside the die on every side and the die is exactly 3:2, so the die
-height ``h`` solves (1.5 h - 4.32) (h - 4.32) = 45,355.6, which gives
-177.49 um. The core height is then rounded to a whole number of 0.27 um
+height ``h`` solves (1.5 h - 4.32) (h - 4.32) = 45,437.2, which gives
+177.65 um. The core height is then rounded to a whole number of 0.27 um
 rows of the form 8k + 6. With that count a run buffer on the 2.16 um macro
 grid ends 0.18 um under the north core edge. Of the nearby counts, 638 rows
 (44,882 um2) come nearest the target, ahead of 646 (46,010 um2) and 630
@@ -313,11 +313,13 @@ die height     172.26 + 2 x 2.16 um             176.58 um
 die width      1.5 x 176.58 um                  264.87 um
 core width     264.87 - 2 x 2.16 um             260.55 um
 core area      260.55 x 172.26 um               44,882.3 um2
-utilization    24,492.0 / 44,882.3              54.57%
+utilization    24,536.1 / 44,882.3              54.67%
 =============  ===============================  ============
 
-Run ``route3`` measured 54.58% at placement and 58.51% (cells, taps and
-macros over the core) after routing.
+Run ``route10`` measured 54.88% at global placement, the spare cells of
+section 11.6 included (``scripts/check_floorplan.py``), and sign-off run
+``full11`` measured 56.88% (cells, taps and macros over
+the core) after routing.
 
 The macros keep the data paths short. The tile store port is on the north
 edge over the run buffers, the cache port on the north edge over the banks,
@@ -353,8 +355,8 @@ placed.
 
 A macro is either flush with a core edge or at least 10 um from it, so that
 no sliver of rows is left along an edge. The 14 macros are listed below as
-the flow places them (``floorplan_plan.tcl`` of run ``route4``, the same in
-run ``route3``). Positions are lower-left corners in die coordinates.
+the flow places them (``floorplan_plan.tcl`` of run ``route10``). Positions
+are lower-left corners in die coordinates.
 
 ==========================  ===============  =============  ========  ========  ======
 Instance                    Macro            Size (um)      x (um)    y (um)    Orient
@@ -396,7 +398,7 @@ bit order from west to east on the north and south edges and from south to
 north on the west edge. North and south pins are on M5 and west pins on M4,
 each 0.024 x 0.240 um on a routing track of 0.048 um pitch. The data bits
 of ``ret_data`` and ``attr_data`` stand over the bank column that stores
-them.
+them. The spans are those of the plan of run ``route10``.
 
 =====  ==================================  ====  ===================  ===========================
 Edge   Ports                               Pins  Span (um)            Beside
@@ -431,32 +433,31 @@ are clocked from their unit's gated branch.
 
 The tree is built with clock wires estimated on M5, the layer that carries
 most of it. A leaf takes at most 12 sinks within 20 um and is driven by
-BUFx8 to BUFx16f (``flow/config.mk``). The tree of run ``route3``, built
-before that limit, used BUFx24 throughout. The registers of a gated branch
-carry their gate's insertion (58.5 ps at SS for the gate of ``u_gather`` in
-run ``full2``), and the root branch carries delay buffers that bring its
-registers to the same arrival. The registers by clock branch are listed
-below with their latency at SS after the tree of run ``route3`` (wires
-estimated from placement).
+BUFx8 to BUFx16f (``flow/config.mk``). The registers of a gated branch
+carry their gate's insertion, and the root branch carries delay buffers
+that bring its registers to the same arrival. The registers by clock
+branch are listed below with their latency at SS after the tree step of run
+``route10``, once the tree is repaired and the cells are placed again
+(wires estimated from placement).
 
 =============  =========  =========  ========  ========
 Branch         Registers  Mean (ps)  Min (ps)  Max (ps)
 =============  =========  =========  ========  ========
-``clk`` root   1,191      425.4      396.2     456.5
-``u_ingest``   775        401.6      388.2     429.7
-``u_base``     757        438.9      432.2     445.9
-``u_ordinal``  3,149      389.6      373.9     411.2
-``u_lane0``    1,270      445.0      411.0     508.8
-``u_lane1``    1,014      420.3      409.3     439.7
-``u_expand``   456        450.3      442.4     469.0
-``u_gather``   2,596      428.6      414.8     444.9
-``u_shade``    214        435.8      427.0     442.8
-``u_regs``     376        435.8      431.1     444.8
-``u_bist``     39         446.3      445.5     447.0
-``pclk``       94         120.3      118.7     122.1
+``clk`` root   1,191      408.5      364.5     445.9
+``u_ingest``   775        401.0      388.5     435.1
+``u_base``     757        427.3      386.7     436.6
+``u_ordinal``  3,149      381.3      366.7     395.4
+``u_lane0``    1,270      386.5      370.3     429.3
+``u_lane1``    1,014      395.5      384.2     405.7
+``u_expand``   456        431.6      427.3     442.7
+``u_gather``   2,596      387.7      358.6     408.1
+``u_shade``    214        414.3      404.3     421.2
+``u_regs``     376        437.8      433.6     446.1
+``u_bist``     36         442.3      441.8     442.9
+``pclk``       93         112.1      111.1     114.3
 =============  =========  =========  ========  ========
 
-The 11,931 registers are the 11,920 scan flip-flops and the 11 lockup
+The 11,927 registers are the 11,916 scan flip-flops and the 11 lockup
 latches of section 11.4.
 
 The 14 SRAM clock pins are taken off their nets before the tree is built
@@ -467,29 +468,29 @@ hung on the register tree of its unit's gated branch
 buffer nearest its clock pin, fed from the net above that leaf and placed
 2.5 um outside the macro beside the pin, so it is clocked at the leaf's
 level and alone. An SRAM clock pin of about 25 fF hung on a register leaf
-tens of micrometres away slowed that leaf past the slew limit. In run
-``route3`` the pins still hung on leaf nets, 2.7 to 53.4 um from their
-buffers.
+tens of micrometres away slowed that leaf past the slew limit.
 
 The tree's targets are listed below. The limits are those of sign-off. The
 clock nets are split in the ECO stage wherever a clock pin is slower than
-55 ps at SS. Run ``full1`` read 64.8 ps at SS where TT read 61.6 ps, so 55
-ps at SS is about 55 x 61.6 / 64.8 = 52 ps at TT, 8 ps under the limit.
-Insertion has no limit of its own, because every port budget counts from
-the mean clock arrival.
+55 ps at SS. The earlier run ``full1`` read 64.8 ps at SS where TT read
+61.6 ps, so 55 ps at SS is about 55 x 61.6 / 64.8 = 52 ps at TT, 8 ps under
+the limit. Insertion has no limit of its own, because every port budget
+counts from the mean clock arrival.
 
-==========================  ==============  ===========  ===================================
-Figure                      Limit           Flow aims    Measured in run ``full2``
-==========================  ==============  ===========  ===================================
-clock-pin slew              60 ps at TT     55 ps at SS  75.9 ps at TT, 11 of 11,931 pins
-                                                         over
-port registers from mean    45 ps (5% of    the limit    22.3 ps at SS, 26.6 ps at TT,
-                            909 ps), every               29.0 ps at FF, none of 1,006 over
-                            corner
-mean arrival of ``clk``     none            none         370.4 ps at SS, 284.7 ps at TT,
-                                                         236.9 ps at FF
-skew over all registers     none            none         117.8 ps
-==========================  ==============  ===========  ===================================
+==========================  ==============  ===========  ======================================
+Figure                      Limit           Flow aims    Measured in run ``full11``
+==========================  ==============  ===========  ======================================
+clock-pin slew              60 ps at TT     55 ps at SS  43.8 ps at TT, none of
+                                                         11,927 pins over
+port registers from mean    45 ps (5% of    the limit    30.6 ps at SS,
+                            909 ps), every               32.8 ps at TT,
+                            corner                       33.9 ps at FF,
+                                                         none of 1,006 over
+mean arrival of ``clk``     none            none         344.5 ps at SS,
+                                                         259.1 ps at TT,
+                                                         212.9 ps at FF
+skew over all registers     none            none         106.6 ps
+==========================  ==============  ===========  ======================================
 
 The attribute port leaves the block the smallest share of the cycle of any
 interface. The shader takes 590 ps of each 909 ps cycle, counted from the
@@ -497,31 +498,31 @@ mean clock arrival, which leaves 319 ps inside the block for a path from
 the pins into the ``u_shade`` port registers or out of them. The budget at
 SS is shown below for both directions.
 
-========================================  ========  =========
-Term (ps)                                 Input     Output
-========================================  ========  =========
-clock period                              909       909
-shader share (``attr_`` port budget)      -590      -590
-setup uncertainty                         -27       -27
-register setup, about                     -25
-register clock to output, about                     -98
-left for port buffer, wires and logic     267       194
-worst slack in run ``full2``              +39.0     +93.2
-========================================  ========  =========
+========================================  ======================  ======================
+Term (ps)                                 Input                   Output
+========================================  ======================  ======================
+clock period                              909                     909
+shader share (``attr_`` port budget)      -590                    -590
+setup uncertainty                         -27                     -27
+register setup                            -21.3
+left for the path inside the block        270.7                   292
+worst slack in run ``full11``             +22.9                   +120.6
+========================================  ======================  ======================
 
-The register figures are read from the SS report of run ``full2`` (setup of
-20 to 30 ps, 97.6 ps from clock to output at ``u_shade/attr_data[119]``).
-The worst input path runs from ``attr_addr[0]`` to
-``u_shade/shade_attr_address[0]`` and the worst output path from
-``u_shade/attr_data[249]``. The port registers are on the ungated root,
-while the mean arrival includes the unit gates' insertion. Whatever part of
+The register setup is the library setup time of the worst input path in the
+SS report of run ``full11``. On the output side the path inside the block
+includes the register's clock to output. The worst input path runs from
+``attr_addr[7]`` to
+``u_shade/shade_attr_address[7]``, and the worst output path starts at
+``u_shade/attr_data[254]``. The port registers are on the ungated root, while
+the mean arrival includes the unit gates' insertion. Whatever part of
 that insertion the root branch does not carry makes a port register early
 against the mean, which comes off the input column and adds to the output
 column. The port-register limit of 45 ps bounds this term. The hold side
 has no budget of its own (minimum delay 0), so the path from the pin must
 outlast the register's lateness after the mean at FF, its hold time and 8
-ps of uncertainty. Run ``full2`` misses that by 4.7 ps at
-``u_shade/shade_attr_address[7]``.
+ps of uncertainty. Run ``full11`` meets that by 15.9 ps at
+``u_shade/shade_attr_address[5]``, from ``attr_valid``.
 
 11.3  Power grid
 ----------------
@@ -563,8 +564,9 @@ M4 to M5       default    over each macro, to the macro's own M4 stripes
 
 The macro grid stops 2.0 um from each macro, inside the rows' halo of 2.16
 um. At 2.16 um the rail on the rows' edge lost its vias along each macro,
-and in run ``full1`` such a VSS rail under ``u_lane1``'s descriptor copy,
-fed only at its ends 37 um apart, dropped 21.9 mV (3.13%).
+and in the earlier run ``full1`` such a VSS rail under ``u_lane1``'s
+descriptor copy, fed only at its ends 37 um apart, dropped 21.9 mV
+(3.13%).
 
 The bumps form a 50 um lattice of 16 um pads over the die, centred on it,
 with VDD and VSS alternating (``flow/bumps.py``). A dimension of the die
@@ -586,29 +588,30 @@ and 78 for VSS in all (``signoff/saumur_vbr.power.toml``).
 The static drop may reach 3% of the supply at 1.25 times full load
 (integration notes, section 6). Static drop is linear in current, so the
 limit at full load is 3% / 1.25 = 2.4%, or 16.8 mV of 0.7 V, on each rail.
-Full load in run ``full2`` drew 155.6 mW, 64 mW of it in the macros at
-their locked figures (10 x 4.0 mW plus 4 x 6.0 mW), which is 155.6 / 0.7 =
-222 mA on each rail, or about 22 mA per pad.
+Full load in run ``full11`` drew 159.8 mW, which is
+159.8 / 0.7 = 228 mA on each rail, or about 23 mA
+per pad. The macros take 107.9 mW of it, their locked figures
+(10 x 4.0 mW plus 4 x 6.0 mW) and 43.9 mW that the fakeram
+Liberty gives them.
 
 The 16.8 mV are shared by the mesh and straps from the pads down to M5, the
 via stacks from M5 to the rails, and the rails between two stacks. Run
-``full2`` measured the total at every pin. Its pin voltages give the split
-at the worst pins as listed below.
+``full11`` measured the total at every pin. The worst pins are listed below.
 
-=====  ========  ===============================  ==============================================
-Rail   Drop      Worst pin                        Share
-=====  ========  ===============================  ==============================================
-VDD    15.8 mV   ``u_gather/u_bank7/u_ram``       not split, a macro pin fed through the
-       (2.26%)                                    macro's own M4 stripes
-VSS    14.8 mV   ``clkbuf_2_1_0_u_ingest/``       6.2 mV down to the rail, measured at pins of
-       (2.11%)   ``gated_clk``                    the same rail 10 um east, and 8.5 mV along
-                                                  the rail
-=====  ========  ===============================  ==============================================
+=====  ==================  ===================  ============================================
+Rail   Drop (mV)           Drop (%)             Worst pin
+=====  ==================  ===================  ============================================
+VDD    15.9                2.27                 ``u_gather/u_bank7/u_ram``
+VSS    12.8                1.82                 ``clkbuf_3_2__f_u_ingest/gated_clk``
+=====  ==================  ===================  ============================================
 
-The VSS pin sits at the west end of a row that begins at ``u_buf1``'s halo,
-so its rail is fed from the east only. The drop of the levels above the
-rails was not measured one layer at a time. The mean drop over all pins was
-6.1 mV on VDD.
+The VDD pin is a macro pin, fed through the macro's own M4 stripes, so its
+drop is not split. Of the VSS pin's drop, 7.1 mV lies above
+the rail, measured at the pins of the same rail 10 um east, and
+5.7 mV along the rail. The VSS pin sits at the west end of
+a row that begins at ``u_buf1``'s halo, so its rail is fed from the east
+only. The drop of the levels above the rails was not measured one layer at
+a time. The mean drop over all pins was 6.4 mV on VDD.
 
 11.4  Scan
 ----------
@@ -616,14 +619,15 @@ rails was not measured one layer at a time. The mean drop over all pins was
 The flow replaces every flip-flop by its scan twin after the floorplan
 (DFFHQNx1 to x3 by SDFHx1 to x3) and stitches eight chains after global
 placement (``flow/scan.tcl``). The chains are listed below for run
-``route3``.
+``route10``.
 
 =======================  ===============================================================
 Figure                   Value
 =======================  ===============================================================
-flip-flops               11,920 scan flip-flops of both clocks
+flip-flops               11,916 scan flip-flops of both clocks
 chains                   8, from ``test_scan_in[k]`` to ``test_scan_out[k]``
-length                   11,920 / 8 = 1,490 flip-flops on every chain
+length                   11,916 / 8 = 1,489.5, so four chains of 1,489 flip-flops and
+                         four of 1,490
 lockup latches           11 (DLLx1), one where a chain passes from one clock branch to
                          the next
 scan input               a BUFx2 at each ``test_scan_in`` pin
@@ -640,7 +644,7 @@ serpentine over 16 horizontal bands of the core, each 172.26 / 16 = 10.77
 um high, from the south band up, west to east in the first band and back in
 the next. The whole order is then cut into eight equal chains. Twelve
 branches in one order have eleven borders, and no cut fell on one, so run
-``route3`` has eleven lockup latches. A synchronizer's first stage is moved
+``route10`` has eleven lockup latches. A synchronizer's first stage is moved
 off the end of its chain, so that the scan output never becomes a second
 load of it.
 
@@ -650,8 +654,9 @@ branch nearby. The long hop is then the latch's output, which holds until
 the falling edge. The chains invert, because SDFH has only an inverted
 output. In shift mode ``test_mode`` opens every gate, both clocks run at 10
 ns, the tester drives ``test_scan_in`` up to 4 ns after the clock edge and
-strobes ``test_scan_out`` 4 ns ahead of the next one. The routed netlist of
-run ``route3`` shifted through all eight chains (``make own-checks``).
+strobes ``test_scan_out`` 4 ns ahead of the next one. The routed netlist
+shifted through all eight chains in the own checks of sign-off run
+``full11`` (``make own-checks``).
 
 The spare flip-flops of section 11.6 are placed after the chains are
 stitched and stay off them. They are not counted in the chain lengths or
@@ -666,76 +671,68 @@ Synthesis gives more, with every function of sections 3 to 10 in place. No
 function is cut and nothing is added to reach a size. The corrected figures
 are listed below, with the commit of the flow that made each.
 
-====================================  ==============  =======  ======  ===========
-Netlist                               ``BASE_DEPTH``  Commit   Cells   Run
-====================================  ==============  =======  ======  ===========
-synthesized                           48              748625a  84,633  ``synth48``
-synthesized                           32              9e25db4  80,796  ``route3``
-synthesized                           32              9574aa6  80,966  ``route4``
-synthesized                           32              5b6f2ba  81,006  ``route8``
-routed, without taps, fill or macros  32              9e25db4  91,519  ``route3``
-routed, without taps, fill or macros  32              33a4137  81,647  ``route8``
-routed, without taps, fill or macros  32              85e5efe  84,627  ``route9``
-spare cells, in the routed netlist    32              19b4d79  975     ``route9``
-====================================  ==============  =======  ======  ===========
+====================================  ==============  =======  ================  ===========
+Netlist                               ``BASE_DEPTH``  Commit   Cells             Run
+====================================  ==============  =======  ================  ===========
+synthesized                           48              748625a  84,633            ``synth48``
+synthesized                           32              2a9c449  81,020            ``route10``
+routed, without taps, fill or macros  32              2a9c449  84,627            ``full11``
+spare cells, in the routed netlist    32              2a9c449  975               ``route10``
+====================================  ==============  =======  ================  ===========
 
-``BASE_DEPTH`` is 32, the bottom of its range, because it comes nearest the
-plan. At 48 ``u_base`` alone held 11,940 cells (run ``synth48``), against
-8,482 at 32, or about 216 cells for each entry. The flow of commit 9574aa6
-keeps state encodings and table lookups as written. It adds 170 cells, 292
-more in ``u_regs`` and 171 fewer in ``u_gather``. Layout adds the clock
-tree and the repair buffers (4,812 hold buffers after the tree of run
-``route3``). Run ``route8``, signed off in run ``full9``, adds fewer: its
-hold repair after the tree keeps a margin of 10 ps instead of 25, and
-the RTL writes the lanes' sum as a carry-save tree (commit 453bbdd). Run
-``route9`` adds 975 spare cells (section 11.6, 96.2 um2, 0.8% of its
-12,113.4 um2 of standard cells) and about 1,900 hold buffers more than
-route8, from the repair at global route that keeps 15 ps.
+A synthesized count takes each macro as a cell, as ``scripts/cell_count.py``
+does. ``BASE_DEPTH`` is 32, the bottom of its range, because it comes
+nearest the plan. At 48 ``u_base`` alone held 11,940 cells (run
+``synth48``), against 8,482 at 32, or about 216 cells for each entry. The
+flow keeps state encodings and table lookups as written. Layout adds the
+clock tree, the repair buffers and the spare cells of section 11.6. The
+hold repair after the tree keeps a margin of 10 ps instead of 25, and the
+repair at global route keeps 15 ps, because the hold of short nets and of
+paths between clock branches moves by a few picoseconds from the estimated
+wires to the routed ones.
 
 The cells of each unit are listed below, counted by
-``scripts/cell_count.py`` from the synthesized netlist of run ``route4``
+``scripts/cell_count.py`` from the synthesized netlist of run ``route10``
 (``build/flow/results/asap7/saumur_vbr/base/1_2_yosys.v``). A cell counts
-for the unit whose instance name begins its path (``u_gather/``), and
-macros count as cells. On the netlist of run ``route3`` the script gives
-80,796, the figure above.
+for the unit whose instance name begins its path (``u_gather/``).
 
 ================  ======  =====  ==========  =====  ===========  =========  ======  ======
 Unit              Cells   Share  Flip-flops  Gates  Buffers and  XOR, XNOR  Macros  Other
                                                     inverters    and MAJ
 ================  ======  =====  ==========  =====  ===========  =========  ======  ======
 ``u_gather``      18,534  22.9%  3,030       1      2,743        1,225      8       11,527
-``u_ordinal``     18,096  22.4%  3,155       1      1,896        5,314      0       7,730
-``u_lane0``       9,263   11.4%  1,279       1      1,529        1,647      1       4,806
-``u_lane1``       9,263   11.4%  1,279       1      1,529        1,647      1       4,806
+``u_ordinal``     18,126  22.4%  3,155       1      1,879        5,316      0       7,775
+``u_lane0``       9,406   11.6%  1,279       1      1,439        1,600      1       5,086
+``u_lane1``       9,406   11.6%  1,279       1      1,439        1,600      1       5,086
 ``u_base``        8,482   10.5%  757         1      1,548        1,174      0       5,002
 ``u_ingest``      7,236   8.9%   1,059       1      1,581        145        2       4,448
 ``u_expand``      3,535   4.4%   464         1      543          33         2       2,492
-``u_regs``        3,281   4.1%   484         1      923          1          0       1,872
+``u_regs``        3,019   3.7%   485         1      881          0          0       1,652
 ``u_shade``       2,976   3.7%   624         1      729          2          0       1,620
 ``u_bist``        286     0.4%   39          1      67           2          0       177
 ``u_reset_sync``  4       0.0%   2           0      2            0          0       0
 top level         10      0.0%   0           0      9            0          0       1
-total             80,966  100%   12,172      10     13,099       11,190     14      44,481
+total             81,020  100%   12,173      10     12,860       11,097     14      44,866
 ================  ======  =====  ==========  =====  ===========  =========  ======  ======
 
 The counts give the cause of the excess over the plan.
 
-* Register arrays. The 12,172 flip-flops are 15.0% of the cells. ASAP7 has
+* Register arrays. The 12,173 flip-flops are 15.0% of the cells. ASAP7 has
   no flip-flop with an enable, so every register that holds its value adds
   a multiplexer, which counts under other logic. The largest arrays are the
   dictionary of ``u_ordinal`` (128 entries of 20 bits, 2,560 of its 3,155
   flip-flops), the record queue, tags and address operands of ``u_gather``
   (3,030) and the base table of ``u_base`` (32 entries of 20 bits, 640 of
   757).
-* Comparators and wide datapaths. The 11,190 XOR, XNOR and majority cells
-  are 13.8%. ``u_ordinal`` holds 5,314 of them, close to the 256 x 20 =
+* Comparators and wide datapaths. The 11,097 XOR, XNOR and majority cells
+  are 13.7%. ``u_ordinal`` holds 5,316 of them, close to the 256 x 20 =
   5,120 bit compares of two lookups a cycle against 128 entries. Each lane
-  holds 1,647 for the reciprocal multiply and the multiply back, ``u_base``
+  holds 1,600 for the reciprocal multiply and the multiply back, ``u_base``
   1,174 for 2 x 32 comparisons of 20 bits, and ``u_gather`` 1,225 for the
   arithmetic of the 35-bit record address.
 * Two lanes. Resolving two runs a cycle doubles ``vbr_lane``, which makes
-  18,526 cells, 22.9%.
-* Buffers. Synthesis puts 13,099 buffers and inverters (16.2%) on its
+  18,812 cells, 23.2%.
+* Buffers. Synthesis puts 12,860 buffers and inverters (15.9%) on its
   high-fanout nets, such as the return valid that loads 256 data bits. The
   placer removes them and adds back about 60% of their area, the share that
   ``flow/floorplan.py`` counts.
@@ -776,24 +773,27 @@ and tie cells are dont_touch, so that repair neither sizes nor removes
 them. The flip-flop is left free, because the tree builder stops on a
 dont_touch flip-flop (ODB-0370). Its clock pin is tied, so it is not a
 clock sink and the tree leaves it alone. The tied pins are constant in
-timing, and sign-off's constraint checks pass them with no exception (an
-early run on the placed probe layout of the spares). Each group takes the
+timing, and sign-off run ``full11`` passes its constraint checks (``sdc``,
+``constrained`` and ``exceptions``) with no exception written for them.
+Each group takes the
 flavour that most cells within its grid square have at global placement.
 Cells and nets carry the prefix ``spare_`` and the group's number
 (``spare_12_nand2_0``, ``spare_12_low_gates``).
 
 The count and pitch follow from the row area. The 14 macros take
 13,246.8 um2 of the 44,882 um2 core, and their 2.16 um halos and the
-rows' ends 3,279.6 um2 more, which leaves 28,355.9 um2 of rows (read from
-the placed database). A pitch of 20 um gives 28,355.9 / 400 = 71 groups.
-Of the grid's 13 x 9 points, 10 um in from the core's corner, 71 fall on
-free rows and 46 inside a macro or its halo. The change that a late fix most likely needs is the BIST start's idle
-term in ``u_bist``, about 11 inputs and 20 gates, so four more groups
-stand 10 um from the centre of ``u_bist``'s cells on each diagonal. The
-block then holds 75 groups, 975 cells and 96.2 um2, which is 0.21% of the
-core and adds 0.21 points of utilization. The floorplan check
-(``scripts/check_floorplan.py``) requires at least 70 groups, one or more
-in each sixth of the core (three columns by two rows), four within 20 um
-of ``u_bist``'s centre, the mix above in every group, every input tied in
-its own group, and no spare flip-flop on a chain.
+rows' ends 3,279.6 um2 more, which leaves 28,355.9 um2 of rows. The row
+area is the sum of the 2,208 row boxes of the placed database of run
+``route10`` (``3_3_place_gp.odb``), read by an odb query. A pitch of 20 um
+gives 28,355.9 / 400 = 71 groups. Of the grid's 13 x 9 points, 10 um in
+from the core's corner, 71 fall on free rows and 46 inside a macro or its
+halo in run ``route10``. The change that a late fix most likely needs is
+the BIST start's idle term in ``u_bist``, about 11 inputs and 20 gates, so
+four more groups stand 10 um from the centre of ``u_bist``'s cells on each
+diagonal. The block of run ``route10`` then holds 75 groups, 975 cells and
+96.2 um2, which is 0.21% of the core and adds 0.21 points of utilization.
+The floorplan check (``scripts/check_floorplan.py``) requires at least 70
+groups, one or more in each sixth of the core (three columns by two rows),
+four within 20 um of ``u_bist``'s centre, the mix above in every group,
+every input tied in its own group, and no spare flip-flop on a chain.
 

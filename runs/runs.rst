@@ -140,6 +140,14 @@ route9     85e5efe  ECO rounds    +20.98    0           +9.22     none      0   
                                                                                                            routed in one attempt
 full10     2f9abf7  sign-off      +20.98    0           +5.84     none      0      84,627      12,113.4    make signoff on route9; PASS;
                                                                                                            hold under the +6 ps target
+route10    2a9c449  global route  +22.44    0           +15.00    0         none   none        n/a         empty build folder, clean
+                                                                                                           clone; equal to route9
+route10    2a9c449  detail route  +21.12    0           +0.32     0         0      84,611      12,111.5    base run, equal to route9
+route10    2a9c449  ECO rounds    +20.98    0           +9.03     none      0      84,627      12,113.4    constraints read again on the
+                                                                                                           parasitics; 22 + 2 flavour
+                                                                                                           changes, 16 cells, one attempt
+full11     c53c568  sign-off      +20.98    0           +9.37     none      0      84,627      12,113.4    make signoff on route10; PASS,
+                                                                                                           release 1.3's targets met
 =========  =======  ============  ========  ==========  ========  ========  =====  ==========  ==========  =============================
 
 Area is the standard-cell area, that is the cells of the Cells column
@@ -181,4 +189,5 @@ hold cells of the scan chains, and the whole run from a clean checkout)
 and ``route8.rst`` (the lane's carry-save sum, the hold margin of 10 ps,
 and the ECO's DRT-1231 stops) and ``route9.rst`` (where routing took the
 hold, the spare cells, the hold margin at global route, and sign-off run
-``full10``).
+``full10``) and ``route10.rst`` (release 1.3 from an empty build folder,
+sign-off run ``full11``, and the probe of route8's DRT-1231 stop).

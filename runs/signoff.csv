@@ -31,11 +31,11 @@ saumur_vbr,die_area_um2,46770.7
 saumur_vbr,die_aspect,1.5
 saumur_vbr,excepted_endpoints,2986
 saumur_vbr,exceptions,22
-saumur_vbr,hold_slack_ns,0.005841
+saumur_vbr,hold_slack_ns,0.009372
 saumur_vbr,max_delays_ns,0.909
 saumur_vbr,period_ns,0.909
-saumur_vbr,power_mw,159.792
+saumur_vbr,power_mw,159.797
 saumur_vbr,setup_slack_ns,0.020983
 saumur_vbr,synth_cells,81006
 saumur_vbr,timed_endpoints,78172
-saumur_vbr,wire_length_um,618396
+saumur_vbr,wire_length_um,618397

@@ -8,9 +8,9 @@ writes one ordinal per pixel into a pixel map, and gathers a 64-byte
 attribute record per ordinal from the attribute cache for the shader. It is
 one flat level, `saumur_vbr`, in ASAP7 at 1.1 GHz, with 14 SRAM macros.
 
-![Routed placement of run route9](doc/images/saumur_vbr_routed.png)
+![Routed placement of run route10](doc/images/saumur_vbr_routed.png)
 
-The picture is run `route9` after its ECO (sign-off run `full10`): macros
+The picture is run `route10` after its ECO (sign-off run `full11`): macros
 in dark grey, cells coloured by unit (ingest orange, base light blue,
 ordinal green, lane 0 yellow, lane 1 red, expand pink, gather blue, shade
 purple, registers grey), and the 75 spare cell groups in black.
@@ -19,54 +19,35 @@ purple, registers grey), and the 75 spare cell groups in black.
 release run `release3` (VDD left, VSS right, white none, red the worst pin),
 drawn by `scripts/ir_picture.py` (`make ir-picture`).
 
-**Status: release 1.2 is signed off; release 1.3 is signed off by one
-`make signoff` but misses its own hold target by 0.2 ps, and has no
-release run yet.** Release 1.3 adds spare cells to the base layout, the
-interface datasheet (`doc/interface.rst`) and a base flow that keeps more
-hold margin. Run `route9`'s base run ran at commit 19b4d79 in a fresh clone and its
-ECO at commit 85e5efe; `make signoff` at commit 2f9abf7 (sign-off run
-`full10`) kept both by their input stamps, built the hand-off views, and
-gave SIGNOFF PASS in all three modes (29 checks pass; frozen, antenna, levels, faults and record
-not applicable there). Setup at SS is +20.98 ps, above the release's own
-target of +10 ps. Hold at FF is +5.84 ps, on `ret_data[250]` into
-`u_gather/ret_data_q[250]`, under the release's own target of +6 ps: the
-ECO measured the ports against reference registers that the tree step
-had chosen, where sign-off chooses them again on the extracted
-parasitics, and read +9.22 ps. Commit ae72fc3 makes the ECO read the
-constraints again after the parasitics (`runs/route9.rst`, section 5);
-it has not yet been run through a route. Route9's synthesis and
-floorplan were taken from run `route8`, whose inputs to those stages are
-the same files; every stage from global placement on ran in the clone. No
-`make signoff` has yet run from an empty build folder at a commit of
-release 1.3.
-The figures are in `runs/signoff.csv` and in the table below.
-The `make signoff` target then stopped in its own checks: the scan shift
-simulation shifted all eight chains correctly but counted the 75 spare
-flip-flops among the scan flops that the chains should hold. Commit
-7dc507e counts them apart, and `make own-checks` at that commit on the
-same database passed the scan shift and the four-state reset
-simulation; its power-ratio step had not ended when this landed, and
-`make power-reports` on the same database gave the ratios (8.8% idle,
-33.5% partial, PASS) and `make own-vt` the SLVT share (16.84%, PASS).
-`make own-checks-bad` and `make power-reports-bad`'s bad inputs failed as
-they must on release 1.2's and route9's databases.
+**Status: release 1.3 is signed off by one `make signoff` on a base run
+and ECO built from an empty build folder; its release run is in
+progress (Releases, below).** Release 1.3 adds spare cells to the base
+layout, the interface datasheet (`doc/interface.rst`), a base flow that
+keeps more hold margin, and the physical plan's figures renewed from its
+own run. Run `route10` ran `make global-route` and then `make flow` in a
+clean clone of commit 2a9c449 with an empty build folder, 8 threads.
+The clone then took commits 9d633b7, d511165 and c53c568, which change
+the CI and hand-off targets and add this run's hand-off views, none of
+them an input of the flow. `make signoff THREADS=12` at c53c568 (sign-off run `full11`)
+kept the base run and the ECO by their content stamps and gave SIGNOFF
+PASS in all three modes (29 checks pass; frozen, antenna, levels, faults
+and record not applicable there). Setup at SS is +20.98 ps and hold at FF
++9.37 ps in every mode, both above release 1.3's own targets of +10 ps
+and +6 ps (`runs/route10.rst`). The figures are in `runs/signoff.csv` and
+in the table below.
 
-The release run of release 1.2, `release3`, `signoff run
-signoff/saumur_vbr.toml --release` from a clean checkout of commit dc6f707
-on route8's database, passed with the lock, the committed views and the
-record compared (Release 1.2, below).
-
-Route9 changes four things against route8 (release 1.2): 75 spare cell
-groups, placed after global placement (`flow/spares.tcl`, specification
-11.6); a hold margin of 15 ps in the repair at global route, because
-routing took up to 27 ps of hold from route8's base run (short nets read
-at about twice their routed capacitance at global route, clock branches
-routed 2 to 14 ps away from their estimate); an ECO that repairs hold to
-9 ps and routes whenever a round reads under 6 ps; and a base stamp that
-reads only the RTL list of `design.json`. Route9's base run ended with
-hold +0.32 ps (route8 -13.38 ps), and its ECO added 16 cells and made 7
-flavour changes, against 23 hold buffers and 58 flavour changes in
-route8's.
+Route10's base run equals run `route9` (`runs/route9.rst`): the same
+synthesized netlist byte for byte and the same metrics at every stage.
+Against release 1.2 it has 75 spare cell groups, placed after global
+placement (`flow/spares.tcl`, specification 11.6), and a hold margin of
+15 ps in the repair at global route, because routing took up to 27 ps of
+hold from route8's base run (short nets read at about twice their routed
+capacitance at global route, clock branches routed 2 to 14 ps away from
+their estimate). Its base run ended with hold +0.32 ps (route8 -13.38
+ps). The ECO now reads the constraints again on the extracted parasitics
+(commit ae72fc3), so that it times the ports from the reference
+registers that sign-off chooses. It repaired hold to 9 ps with 16 cells
+and 24 flavour changes and routed in its first attempt.
 
 The RTL was frozen at commit ed4aada. After freeze an RTL change needs a
 reason from a report, a review or a failing test. Two changes followed.
@@ -81,48 +62,48 @@ flow (`flow/floorplan.py`) and held by `scripts/check_floorplan.py`.
 | Figure | Value |
 |---|---|
 | Die | 264.87 x 176.58 um (3:2), 46,771 um2 |
-| Standard cells | 84,627 placed, 975 of them spare (run `route9`; taps, fill, decap and macros left out) |
+| Standard cells | 84,627 placed, 975 of them spare (run `route10`; taps, fill, decap and macros left out) |
 | Macros | 14, 13,247 um2 |
-| Utilization at global placement | 54.88% (run `route9`, spares included) |
-| Utilization after routing | 56.88% (cells, taps and macros over the core, `full10`) |
+| Utilization at global placement | 54.88% (run `route10`, spares included) |
+| Utilization after routing | 56.88% (cells, taps and macros over the core, `full11`) |
 
 ## Targets and results
 
-Each figure names the run that made it. `full10` is the sign-off run of
-`make signoff` on run `route9`, at commit 2f9abf7. The project's own
+Each figure names the run that made it. `full11` is the sign-off run of
+`make signoff` on run `route10`, at commit c53c568. The project's own
 checks on that database are listed as own scripts.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | +20.98 ps, func and bist (+112.9 ps at TT) | full10 | met |
-| Setup margin of release 1.3 | >= +10 ps at SS | +20.98 ps | full10 | met |
-| Hold at FF | >= 0 | +5.84 ps func and bist, +9.37 ps shift, over 8 ps of hold uncertainty and 5% derates | full10 | met |
-| Hold margin of release 1.3, for a chip's flat timing | >= +6 ps at FF | +5.84 ps at `ret_data[250]` into `u_gather/ret_data_q[250]` | full10 | missed by 0.16 ps |
-| Scan ports in shift, tester timing 0 to 4 ns | slack >= 0 | shift setup +482 ps; each scan port timed against the clock of its chain's end register | full10 | met |
-| Slew, capacitance, port buffers | Liberty's and the SDC's | met | full10 | met |
-| Clocks: propagated tree, edges, port registers | sign-off `clocks` | 43.8 ps worst clock pin slew at TT; skew 107 ps; port skew 33.9 ps (limit 45.45) | full10 | met |
-| Routing on M2 to M7, no marker, open or short | 0 | no marker, open or short | full10 | met |
-| DRC (the flow's KLayout deck) | no new class of marker | 0 violations; 84,349 markers in 18 rules that stock blocks also break are not judged | full10 | met |
-| LVS (metal traced to every pin) | clean | clean | full10 | met |
-| Equivalence, final against synthesized netlist | proved | proved, with the scan enable and test mode at 0, spare cells in the netlist | full10 | met |
-| Final netlist against the RTL (`rtl` check) | every register and macro input | proved, no point left to random cycles | full10 | met |
-| Gate simulation, synthesized and final netlists, BIST run, reset sweep and collision run included | every run passes | 24 of 24 items pass, each from three random starts and all ones | full10 | met |
-| Static IR drop at full load, bumps at 50 um | <= 2.4% per rail | VDD 2.27% (15.9 mV), VSS 1.82% (12.8 mV) | full10 | met |
-| Power at full load | figure only | 159.8 mW, macros at the locked figures included (estimate); clock 18.5 mW | full10 | measured |
-| Idle and partial standard-cell power | <= 15% and <= 40% of full | 8.8% and 33.5% (51.5 mW full; clock 18.5 mW full and 2.61 mW idle) | `make power-reports` on route9; `make own-checks`' ratio step had not ended when this landed | met |
-| SLVT share | <= 28% of cells | 16.84% (14,252 of 84,627) | own script on route9 | met |
-| Scan | eight chains, shift through every chain | 8 chains of 1489 or 1490 flops, 11 lockup latches, shifted on the routed netlist; 75 spare flops off the chains | own script on route9, commit 7dc507e | met |
-| No unknown control output after reset | four-state simulation | passes | own script, RTL of 7dc507e | met |
-| Reset sweep, `presetn` and `rst_n` over a whole APB handshake | no miss | 227 points, 0 misses (RTL and both netlists) | full10 | met |
-| Runs per kcycle in a tile | >= 2000 | 2467 | full10 | met |
-| Pixels per kcycle in a tile | >= 8000 | 9869 | full10 | met |
-| Returns per kcycle in a tile | >= 1000 | 1000 | full10 | met |
-| Sustained tile period | <= 300 cycles | 287 | full10 | met |
-| Full load in every cycle (both lanes, a return, a read) | the power window | 199 cycles, 6886 to 7066 ns of the workload run | full10 | met |
-| Coverage, lines and branches | >= 90% | 99.6% and 99.5% | full10 | met |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 | full10 | met |
-| Outline | 3:2, <= 46,800 um2 | 264.87 x 176.58 um, 46,771 um2, 1.500 | full10 | met |
-| Cells | about 50,000 (ceiling 100,000) | 81,006 synthesized, 84,627 placed with 975 spare cells; the plan is corrected in the specification, section 11.5 | full10 | over plan, under ceiling |
+| Core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | +20.98 ps, func and bist (+112.9 ps at TT) | full11 | met |
+| Setup margin of release 1.3 | >= +10 ps at SS | +20.98 ps | full11 | met |
+| Hold at FF | >= 0 | +9.37 ps func, bist and shift, over 8 ps of hold uncertainty and 5% derates | full11 | met |
+| Hold margin of release 1.3, for a chip's flat timing | >= +6 ps at FF | +9.37 ps at `u_gather/ret_data_q[2]` into `u_gather/u_bank4/u_ram/wd_in[2]` | full11 | met |
+| Scan ports in shift, tester timing 0 to 4 ns | slack >= 0 | shift setup +482 ps; each scan port timed against the clock of its chain's end register | full11 | met |
+| Slew, capacitance, port buffers | Liberty's and the SDC's | met | full11 | met |
+| Clocks: propagated tree, edges, port registers | sign-off `clocks` | 43.8 ps worst clock pin slew at TT; skew 107 ps; port skew 33.9 ps (limit 45.45) | full11 | met |
+| Routing on M2 to M7, no marker, open or short | 0 | no marker, open or short | full11 | met |
+| DRC (the flow's KLayout deck) | no new class of marker | 0 violations; 84,349 markers in 18 rules that stock blocks also break are not judged | full11 | met |
+| LVS (metal traced to every pin) | clean | clean | full11 | met |
+| Equivalence, final against synthesized netlist | proved | proved, with the scan enable and test mode at 0, spare cells in the netlist | full11 | met |
+| Final netlist against the RTL (`rtl` check) | every register and macro input | proved, no point left to random cycles | full11 | met |
+| Gate simulation, synthesized and final netlists, BIST run, reset sweep and collision run included | every run passes | 24 of 24 items pass, each from three random starts and all ones | full11 | met |
+| Static IR drop at full load, bumps at 50 um | <= 2.4% per rail | VDD 2.27% (15.9 mV), VSS 1.82% (12.8 mV) | full11 | met |
+| Power at full load | figure only | 159.8 mW, macros at the locked figures included (estimate); clock 18.5 mW | full11 | measured |
+| Idle and partial standard-cell power | <= 15% and <= 40% of full | 8.8% and 33.5% (51.5 mW full; clock 18.5 mW full and 2.61 mW idle) | `make power-reports` on route9, whose base run and cells route10 repeats; route10's own ratio step had not ended when this landed | met |
+| SLVT share | <= 28% of cells | 16.84% (14,252 of 84,627) | own script on route9; route10's had not ended when this landed | met |
+| Scan | eight chains, shift through every chain | 8 chains of 1489 or 1490 flops, 11 lockup latches, shifted on the routed netlist; 75 spare flops off the chains | own script on route10 (`make signoff` at c53c568) | met |
+| No unknown control output after reset | four-state simulation | passes | own script, RTL of c53c568 | met |
+| Reset sweep, `presetn` and `rst_n` over a whole APB handshake | no miss | 227 points, 0 misses (RTL and both netlists) | full11 | met |
+| Runs per kcycle in a tile | >= 2000 | 2467 | full11 | met |
+| Pixels per kcycle in a tile | >= 8000 | 9869 | full11 | met |
+| Returns per kcycle in a tile | >= 1000 | 1000 | full11 | met |
+| Sustained tile period | <= 300 cycles | 287 | full11 | met |
+| Full load in every cycle (both lanes, a return, a read) | the power window | 199 cycles, 6886 to 7066 ns of the workload run | full11 | met |
+| Coverage, lines and branches | >= 90% | 99.6% and 99.5% | full11 | met |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 | full11 | met |
+| Outline | 3:2, <= 46,800 um2 | 264.87 x 176.58 um, 46,771 um2, 1.500 | full11 | met |
+| Cells | about 50,000 (ceiling 100,000) | 81,006 synthesized, 84,627 placed with 975 spare cells; the plan is corrected in the specification, section 11.5 | full11 | over plan, under ceiling |
 
 Power and IR drop rest on the fakeram models' Liberty and the locked macro
 power figures, and paths through the macros on their typical-only timing
@@ -143,7 +124,7 @@ cells, an ECO stage of two rounds that trims by threshold flavour and
 keeps the routing where that closes, the hand-off views, and the power
 reports by group at the three loads. `signoff/pending` is empty.
 
-Closed since release 1.2 (`runs/route9.rst`):
+Closed since release 1.2 (`runs/route9.rst`, `runs/route10.rst`):
 
 - spare cells: 75 groups of 13 cells on a 20 um grid and beside `u_bist`,
   inputs tied low, off the scan chains; the floorplan check counts them by
@@ -152,48 +133,52 @@ Closed since release 1.2 (`runs/route9.rst`):
 - hold lost in routing: routing took up to 27 ps from route8's base run,
   because the estimate at global route reads short nets at about twice
   their routed capacitance and the clock branches route 2 to 14 ps away
-  from their estimate. The repair at global route keeps 15 ps, and
-  route9's base run ended with hold +0.32 ps and no endpoint below zero
-  (route8: -13.38 ps); the ECO then added 16 cells and made 7 flavour
-  changes (sections 1, 3, 4);
+  from their estimate. The repair at global route keeps 15 ps, and the
+  base run ends with hold +0.32 ps and no endpoint below zero (route8:
+  -13.38 ps). The ECO reads the constraints again after the parasitics,
+  so that it measures the ports as sign-off does, and trims: 16 cells and
+  24 flavour changes. `full11` holds +9.37 ps at FF and +20.98 ps of setup
+  at SS in every mode;
+- one `make signoff` on a base run and ECO built from an empty build folder
+  in a clean clone (`runs/route10.rst`, sections 1 to 3);
+- the physical plan's measured figures (specification, section 11) and
+  the port timing of the integration notes (section 4.3) are those of
+  `route10` and `full11`;
 - the ECO's attempt logs of a stopped route are cleared at the start of
   each ECO run;
 - `make power-reports-bad` on release 1.2's database (`full9`): both bad
   inputs failed, as they must;
 - the run table has a standard-cell area column (`runs/runs.rst`);
-- `make ci` runs the function checks beside synthesis and placement:
-  22.7 min in a clean clone with an empty HOME at commit 19b4d79, against
-  25.1 min before.
+- `make ci` runs the function checks and the bad inputs beside synthesis
+  and placement, and the floorplan check beside the early sign-off run:
+  22.7 min in a clean clone with an empty HOME at commit 19b4d79, before
+  the second change, against 25.1 min before both;
+- `make handoff` keeps a content stamp, so `make signoff` after it does not
+  build the same views again (12 minutes).
 
 Open:
 
-- Hold at FF is +5.84 ps in `full10`, 0.16 ps under release 1.3's own
-  target of +6 ps, on `ret_data[250]` into `u_gather/ret_data_q[250]`.
-  The ECO read +9.22 ps there, because it timed the ports against the
-  reference registers that the tree step had chosen on estimated wires;
-  sign-off chooses them again on the extracted parasitics, for each
-  corner. With the constraints sourced again after the parasitics, the
-  same database reads +5.16 ps in the ECO's session. Commit ae72fc3 makes
-  the ECO do so; the ECO and `make signoff` have not run at that commit.
-- `make ci` is still over its 20-minute aim. Its critical path is
-  synthesis (about 6 min), floorplan (2 min), global placement (8 min)
-  and the early sign-off run on the placed database (6.3 min), each of
-  which needs the one before it.
+- `make ci` is still over its 20-minute aim, and its time after commit
+  9d633b7 has not been measured here. Its critical path is synthesis
+  (about 6 min, 2.3 of them in ABC), global placement (6.3 min in the
+  timing- and routability-driven placer) and the early sign-off run on
+  the placed database (6.3 min, sign-off's own time), each of which needs
+  the one before it. A shorter synthesis or placement changes the layout
+  that the released flow builds, so it waits for a release that may
+  change the base layout.
 - The cause of DRT-1231 at `u_gather/queue_entry[10][41]`'s SE pin in
-  route8's ECO is not found. The router's source raises it when none of a
-  pin's access points lies inside the worker's box after the worker has
-  taken the pin, which it does for every pin whose global-route pin lies
-  in the box; the pin's one access point lies on its right M1 strip,
-  1.2 um from its cell's origin. Route8's ECO was not routed again to
-  read the router's debug output for that worker: only one detailed route
-  runs at a time, and the time went to route9. Route9's ECO routed in its first attempt with an empty list of
-  earlier stops. The new-session reroute stays as the guard.
-  `runs/route8.rst`, section 10, is corrected: route8's ECO of section 10
-  routed in one attempt only because the stop list of an earlier run was
-  still in its build folder.
-- Release 1.3 needs its release run, and the physical plan's measured
-  figures (specification, section 11) are still those of runs route3,
-  route4 and full2; they are renewed from that run.
+  route8's ECO is found as far as the geometry (`runs/route10.rst`,
+  section 5): the pin's one access point lies 9 nm west of a border of
+  the router's first-iteration boxes, while its shapes reach 26 nm east
+  of it, and none of the flop's nets was touched. The same geometry
+  holds for 20,530 pins that never stopped, so it is not the whole cause.
+  The router's debug output for the box and net was not read: the probe's
+  detailed route was ended by the OOM killer at half of its first
+  iteration when route10's detailed route started beside it. No change to
+  the ECO follows yet; the reroute of a stopped pin's instance in a new
+  session stays the guard. Route9's and route10's ECOs routed in their
+  first attempt.
+- Release 1.3's release run (below).
 
 ## Hand-off views
 
@@ -201,19 +186,21 @@ Open:
 the ECO stage, the GDS, the abstract LEF, Liberty models at the slow and
 fast corners (one session a corner, without the clock ports' driving
 cells), the netlists with and without supply pins, the SPEF and the SDC of
-each mode (`doc/integration.rst`). Its cross-checks passed on route9's
-database after its ECO; on the fast model every clock-to-output is shorter than on the
-slow one. The LEF and the two Liberty models are committed in `views/`
+each mode (`doc/integration.rst`). Its cross-checks passed on route10's
+database after its ECO; on the fast model every clock-to-output is
+shorter than on the slow one. The LEF and the two Liberty models are committed in `views/`
 (`make handoff-views`), each naming its generator, and sign-off holds them
 to the layout under `[[rebuilt]]`; `make signoff` builds them before its
-run. The committed views are those of route9's ECO database, which
-`full10` signed off (commit 2f9abf7); their port timing is in `doc/integration.rst`, section 4.3,
+run. The views are built again only when the routed database or a hand-off
+script changes (a content stamp in `build/handoff`). The committed views
+are those of route10's ECO database, which `full11` signed off (commit
+c53c568); their port timing is in `doc/integration.rst`, section 4.3,
 read by `scripts/model_figures.py`.
 
 ## Releases
 
-Release 1.3 is not yet made: its release run has not run, and its hold
-target is open (above). The releases made so far are listed below.
+Release 1.3 is signed off by `full11`; its release run has not ended yet.
+The releases made so far are listed below.
 
 | Release | Commit | Layout | Sign-off run | Release run |
 |---|---|---|---|---|
