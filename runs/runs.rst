@@ -148,6 +148,8 @@ route10    2a9c449  ECO rounds    +20.98    0           +9.03     none      0   
                                                                                                            changes, 16 cells, one attempt
 full11     c53c568  sign-off      +20.98    0           +9.37     none      0      84,627      12,113.4    make signoff on route10; PASS,
                                                                                                            release 1.3's targets met
+release4   aef85f3  sign-off      +20.98    0           +9.37     none      0      84,627      12,113.4    release run on route10; SIGNOFF
+                                                                                                           PASS, release 1.3
 =========  =======  ============  ========  ==========  ========  ========  =====  ==========  ==========  =============================
 
 Area is the standard-cell area, that is the cells of the Cells column
@@ -182,8 +184,8 @@ and the whole sign-off run ``full2``) and ``route5.rst`` (clock tree
 probes, SRAM clock buffers, hold repair and the setup lost in routing)
 and ``route6.rst`` (scan ports in shift, content stamps, the whole flow
 from a clean checkout, the flavour ECO and sign-off run ``full4``) and
-``release1.rst``, ``release2.rst`` and ``release3.rst`` (the release
-runs' memory BIST lines) and ``route7.rst``
+``release1.rst``, ``release2.rst``, ``release3.rst`` and
+``release4.rst`` (the release runs' memory BIST lines) and ``route7.rst``
 (the reset sweep fix, the tree step's clock splits and delay cells, the
 hold cells of the scan chains, and the whole run from a clean checkout)
 and ``route8.rst`` (the lane's carry-save sum, the hold margin of 10 ps,

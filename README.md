@@ -16,12 +16,12 @@ ordinal green, lane 0 yellow, lane 1 red, expand pink, gather blue, shade
 purple, registers grey), and the 75 spare cell groups in black.
 `doc/images/saumur_vbr_placed.png` is run `ci2` at global placement, and
 `doc/images/saumur_vbr_ir.png` is the static drop at full load from
-release run `release3` (VDD left, VSS right, white none, red the worst pin),
+release run `release4` (VDD left, VSS right, white none, red the worst pin),
 drawn by `scripts/ir_picture.py` (`make ir-picture`).
 
-**Status: release 1.3 is signed off by one `make signoff` on a base run
-and ECO built from an empty build folder; its release run is in
-progress (Releases, below).** Release 1.3 adds spare cells to the base
+**Status: release 1.3 is signed off: one `make signoff` on a base run
+and ECO built from an empty build folder, and its release run `release4`
+(Releases, below).** Release 1.3 adds spare cells to the base
 layout, the interface datasheet (`doc/interface.rst`), a base flow that
 keeps more hold margin, and the physical plan's figures renewed from its
 own run. Run `route10` ran `make global-route` and then `make flow` in a
@@ -178,8 +178,6 @@ Open:
   the ECO follows yet; the reroute of a stopped pin's instance in a new
   session stays the guard. Route9's and route10's ECOs routed in their
   first attempt.
-- Release 1.3's release run (below).
-
 ## Hand-off views
 
 `make handoff` writes into `build/handoff`, from the routed database of
@@ -199,14 +197,44 @@ read by `scripts/model_figures.py`.
 
 ## Releases
 
-Release 1.3 is signed off by `full11`; its release run has not ended yet.
 The releases made so far are listed below.
 
 | Release | Commit | Layout | Sign-off run | Release run |
 |---|---|---|---|---|
+| 1.3 | aef85f3 | `route10` (base run and ECO from an empty build folder) | `full11` | `release4` |
 | 1.2 | dc6f707 | `route8` with the ECO of commit 33a4137 | `full9` | `release3` |
 | 1.1 | 6402ccf | `route7` | `full5` | `release2` |
 | 1.0 | 88f6d19 | `eco5` | `full4` | `release1` |
+
+### Release 1.3
+
+Release 1.3 is commit aef85f3: the RTL of release 1.2, the layout of run
+`route10` with its spare cells and ECO, the views in `views/`, and the
+sign-off record of run `full11` in that commit's `runs/signoff.csv`. The
+release run `release4`, `signoff run signoff/saumur_vbr.toml --release
+-j 12` from a clean checkout of that commit on the same database, gave
+the same figures as `full11` (only the RTL simulation time differs):
+
+```
+PASS  lock         2 of 2 items passed, 0 s
+PASS  rebuilt      3 of 3 items passed, 1 s
+PASS  slack        54 of 54 items passed, 579 s
+PASS  equiv        6 of 6 items passed, 971 s
+PASS  clocks       24 of 24 items passed, 1448 s
+PASS  ir           2 of 2 items passed, 1553 s
+PASS  gatesim      24 of 24 items passed, 1574 s
+PASS  rtl          6 of 6 items passed, 1622 s
+PASS  drc          3 of 3 items passed, 1626 s
+PASS  record       42 of 42 items passed, 0 s
+SIGNOFF PASS saumur_vbr: 30 passed; not applicable: frozen, antenna, levels, faults
+```
+
+Its memory BIST lines on the final netlist, each of the 14 macros named,
+and the reset sweep's lines are kept in `runs/release4.rst`. The drop map
+`doc/images/saumur_vbr_ir.png` is drawn from its `ir` output: worst VDD
+pin 15.92 mV (2.27%) at `u_gather/u_bank7/u_ram` (254.33, 51.41 um),
+worst VSS pin 12.76 mV (1.82%) at `clkbuf_3_2__f_u_ingest/gated_clk`
+(116.69, 129.60 um).
 
 ### Release 1.2
 
@@ -229,12 +257,9 @@ PASS  record       42 of 42 items passed, 0 s
 SIGNOFF PASS saumur_vbr: 30 passed; not applicable: frozen, antenna, levels, faults
 ```
 
-Its memory BIST lines on the final netlist, each of the 14 macros named,
-and the reset sweep's lines are kept in `runs/release3.rst`. The drop map
-`doc/images/saumur_vbr_ir.png` is drawn from its `ir` output: worst VDD
-pin 15.91 mV (2.27%) at `u_gather/u_bank7/u_ram` (254.33, 51.41 um),
-worst VSS pin 14.65 mV (2.09%) at `clkbuf_3_2__f_u_ingest/gated_clk`
-(116.69, 129.60 um). Release 1.1
+Its memory BIST lines on the final netlist and the reset sweep's lines
+are kept in `runs/release3.rst`; its worst pins were VDD 15.91 mV (2.27%)
+and VSS 14.65 mV (2.09%). Release 1.1
 (commit 6402ccf, run `release2` on run `route7`, sign-off run `full5`)
 holds the RTL before the carry-save sum and route7's layout; release 1.0
 (commit 88f6d19, run `release1` on run `eco5`) holds the RTL before the
