@@ -154,8 +154,18 @@ simulation passed::
     XPROP PASS
 
 The power-ratio step (a gate-level simulation of the routed netlist at
-three loads) and the SLVT share had not ended when this record was
-committed.
+three loads) and the SLVT share passed, and ``make signoff`` ended with
+status 0::
+
+    load             window ns  cells mW     seq    comb   clock   macro  annotated  of full
+    full         6886-7066        51.500  17.500  15.500  18.500  43.300      99.3%   100.0%
+    partial      6060-10278       17.240   6.220   3.560   7.460  18.700      99.3%    33.5%
+    idle         6114-8841         4.528   1.690   0.208   2.630   1.800      99.3%     8.8%
+    POWER PASS
+    cells        84627 (taps, fill, decap and macros left out)
+    flavors      LVT 20296, RVT 50078, SLVT 14253, other 0
+    SLVT share   16.84%, limit 28%
+    VT PASS
 
 5  DRT-1231 at route8's pin
 ===========================
@@ -197,14 +207,25 @@ global-route pin, whose cell comes from the net's guides and, for a routed
 net, from its wires, so the stop also needs the SE pin's global-route pin
 east of the border.
 
-The router's own debug output for that box and net
-(``detailed_route_debug -dr -net net11159 -dump_last_worker``) was not
-read. The detailed route of the probe, on 4 threads, reached 50% of its
-first iteration in 21 minutes and 31 GB without a stop, and was ended by
-the kernel's out-of-memory killer, as its OOM score set, when route10's
-base detailed route started beside it. The cause is therefore found as
-far as the geometry and not to the guide that placed the pin in the east
-box, and no change to the ECO's placement or rerouting follows from it
-yet. The reroute of a stopped pin's instance in a new session stays the
-guard. Route9's and route10's ECOs routed in their first attempt.
+The probe's detailed route ran twice on 4 threads from the written
+database. The first run reached 50% of its first iteration in 21 minutes
+and 31 GB without a stop and was ended by the out-of-memory killer, which
+its OOM score pointed at it, when route10's base detailed route started
+beside it. The second, with nothing else routing, stopped at the same pin
+between 60% and 70% of its first iteration, 25 minutes in::
+
+    [ERROR DRT-1231] Pin u_gather/queue_entry\[10\]\[41\]$_DFFE_PP_/SE does not have access point
+
+The stop is reproduced from route8's base database in a session of its
+own. The router's debug settings for the net
+(``detailed_route_debug -dr -net net11159 -dump_last_worker``) printed
+nothing about the box in a session without the GUI, and no worker was
+dumped, so which box took the pin is inferred, not read: of the boxes
+that the pin's shapes reach, only the one east of x = 155.610 (x 155.610
+to 159.600 um, y 119.700 to 123.690 um) does not hold its access point.
+The cause is therefore found as far as the geometry and not to the guide
+that placed the pin's global-route pin in that box, and no change to the
+ECO's placement or rerouting follows from it yet. The reroute of a
+stopped pin's instance in a new session stays the guard. Route9's and
+route10's ECOs routed in their first attempt.
 

@@ -33,8 +33,10 @@ kept the base run and the ECO by their content stamps and gave SIGNOFF
 PASS in all three modes (29 checks pass; frozen, antenna, levels, faults
 and record not applicable there). Setup at SS is +20.98 ps and hold at FF
 +9.37 ps in every mode, both above release 1.3's own targets of +10 ps
-and +6 ps (`runs/route10.rst`). The figures are in `runs/signoff.csv` and
-in the table below.
+and +6 ps (`runs/route10.rst`). The own checks on the same database
+(scan shift, four-state reset, power ratios and SLVT share) passed, and
+`make signoff` ended with status 0. The figures are in
+`runs/signoff.csv` and in the table below.
 
 Route10's base run equals run `route9` (`runs/route9.rst`): the same
 synthesized netlist byte for byte and the same metrics at every stage.
@@ -90,8 +92,8 @@ checks on that database are listed as own scripts.
 | Gate simulation, synthesized and final netlists, BIST run, reset sweep and collision run included | every run passes | 24 of 24 items pass, each from three random starts and all ones | full11 | met |
 | Static IR drop at full load, bumps at 50 um | <= 2.4% per rail | VDD 2.27% (15.9 mV), VSS 1.82% (12.8 mV) | full11 | met |
 | Power at full load | figure only | 159.8 mW, macros at the locked figures included (estimate); clock 18.5 mW | full11 | measured |
-| Idle and partial standard-cell power | <= 15% and <= 40% of full | 8.8% and 33.5% (51.5 mW full; clock 18.5 mW full and 2.61 mW idle) | `make power-reports` on route9, whose base run and cells route10 repeats; route10's own ratio step had not ended when this landed | met |
-| SLVT share | <= 28% of cells | 16.84% (14,252 of 84,627) | own script on route9; route10's had not ended when this landed | met |
+| Idle and partial standard-cell power | <= 15% and <= 40% of full | 8.8% and 33.5% (51.5 mW full; clock 18.5 mW full and 2.63 mW idle) | own script on route10 (`make signoff` at c53c568) | met |
+| SLVT share | <= 28% of cells | 16.84% (14,253 of 84,627) | own script on route10 (`make signoff` at c53c568) | met |
 | Scan | eight chains, shift through every chain | 8 chains of 1489 or 1490 flops, 11 lockup latches, shifted on the routed netlist; 75 spare flops off the chains | own script on route10 (`make signoff` at c53c568) | met |
 | No unknown control output after reset | four-state simulation | passes | own script, RTL of c53c568 | met |
 | Reset sweep, `presetn` and `rst_n` over a whole APB handshake | no miss | 227 points, 0 misses (RTL and both netlists) | full11 | met |
@@ -172,10 +174,11 @@ Open:
   the router's first-iteration boxes, while its shapes reach 26 nm east
   of it, and none of the flop's nets was touched. The same geometry
   holds for 20,530 pins that never stopped, so it is not the whole cause.
-  The router's debug output for the box and net was not read: the probe's
-  detailed route was ended by the OOM killer at half of its first
-  iteration when route10's detailed route started beside it. No change to
-  the ECO follows yet; the reroute of a stopped pin's instance in a new
+  A probe from route8's base database reproduced the stop in a session
+  of its own, 25 minutes into the first iteration, but the router's debug
+  settings printed nothing about the box without the GUI, so the box is
+  inferred and the guide that put the pin there is not found. No change
+  to the ECO follows yet; the reroute of a stopped pin's instance in a new
   session stays the guard. Route9's and route10's ECOs routed in their
   first attempt.
 ## Hand-off views
