@@ -153,15 +153,15 @@ Closed since release 1.2 (`runs/route9.rst`, `runs/route10.rst`):
 - the run table has a standard-cell area column (`runs/runs.rst`);
 - `make ci` runs the function checks and the bad inputs beside synthesis
   and placement, and the floorplan check beside the early sign-off run:
-  22.7 min in a clean clone with an empty HOME at commit 19b4d79, before
-  the second change, against 25.1 min before both;
+  20.7 min (1,241 s) in a clean clone with an empty HOME at commit
+  c392d48, against 22.7 min at 19b4d79 and 25.1 min before both;
 - `make handoff` keeps a content stamp, so `make signoff` after it does not
   build the same views again (12 minutes).
 
 Open:
 
-- `make ci` is still over its 20-minute aim, and its time after commit
-  9d633b7 has not been measured here. Its critical path is synthesis
+- `make ci` is still 41 s over its 20-minute aim (20.7 min at c392d48).
+  Its critical path is synthesis
   (about 6 min, 2.3 of them in ABC), global placement (6.3 min in the
   timing- and routability-driven placer) and the early sign-off run on
   the placed database (6.3 min, sign-off's own time), each of which needs
