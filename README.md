@@ -162,10 +162,10 @@ Open:
 
 - `make ci` is still 41 s over its 20-minute aim (20.7 min at c392d48).
   Its critical path is synthesis
-  (about 6 min, 2.3 of them in ABC), global placement (6.3 min in the
+  (about 6 min, 2.2 of them in ABC), global placement (5.6 min in the
   timing- and routability-driven placer) and the early sign-off run on
-  the placed database (6.3 min, sign-off's own time), each of which needs
-  the one before it. A shorter synthesis or placement changes the layout
+  the placed database (5.7 min, sign-off's own time), each of which needs
+  the one before it (times of the run at c392d48). A shorter synthesis or placement changes the layout
   that the released flow builds, so it waits for a release that may
   change the base layout.
 - The cause of DRT-1231 at `u_gather/queue_entry[10][41]`'s SE pin in
