@@ -54,7 +54,7 @@ if {$mode eq "shift"} {
     set test_ports [get_ports {test_bist_*}]
 }
 if {$mode eq "flow"} {
-    set test_ports [get_ports test_*]
+    set test_ports [get_ports {test_mode test_scan_* test_bist_done test_bist_fail}]
 }
 
 proc port_budget {side pattern delay} {
@@ -84,6 +84,11 @@ if {$mode ne "shift"} {
 
     # APB, on pclk
     port_budget $apb_side apb_* 5000
+
+    # BIST start pin, sampled once in clk (u_bist/pin_level): its rising
+    # edge starts the march, so it is timed as a clk input in every mode
+    # but shift, and the hand-off models keep its setup and hold arcs.
+    port_budget $outside test_bist_en 590
 }
 
 # ----------------------------------------------------------------------------
@@ -158,14 +163,15 @@ if {$mode eq "flow"} {
 # ----------------------------------------------------------------------------
 # Test ports
 # ----------------------------------------------------------------------------
-# The scan and BIST pins are static in functional use and have no budget at
-# the boundary, so they are held to one clk period from or to the pin.
+# The scan pins and the BIST result pins are static in functional use and
+# have no budget at the boundary, so they are held to one clk period from
+# or to the pin.
 set_max_delay 909 -ignore_clock_latency -from [get_ports -quiet $test_ports -filter "direction == input"]
 set_max_delay 909 -ignore_clock_latency -to   [get_ports -quiet $test_ports -filter "direction == output"]
 # No hold relation at the static test pins, see above.
 set static_ports $test_ports
 if {$mode eq "flow"} {
-    set static_ports [get_ports {test_mode test_scan_en test_bist_*}]
+    set static_ports [get_ports {test_mode test_scan_en test_bist_done test_bist_fail}]
 }
 set_false_path -hold -from [get_ports -quiet $static_ports -filter "direction == input"]
 set_false_path -hold -to   [get_ports -quiet $static_ports -filter "direction == output"]

@@ -11,7 +11,5 @@ set clk_period      909
 set_case_analysis 0 [get_ports test_mode]
 # Functional mode: no scan shift.
 set_case_analysis 0 [get_ports test_scan_en]
-# Functional mode: BIST is not started from the pin.
-set_case_analysis 0 [get_ports test_bist_en]
 
 source constraints/common.tcl

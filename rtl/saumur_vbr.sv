@@ -77,6 +77,7 @@ module saumur_vbr (
   // ==========================================================================
 
   // u_ingest
+  logic          held_valid;
   logic          pair_valid;
   logic          pair_first;
   logic          pair_last;
@@ -177,6 +178,7 @@ module saumur_vbr (
   logic          bist_start;
 
   // u_bist
+  logic          bist_pin_allowed;
   logic          bist_active;
   logic          bist_read;
   logic          bist_write;
@@ -212,6 +214,7 @@ module saumur_vbr (
     .run_data           (run_data),
     .run_last           (run_last),
     .run_ready          (run_ready),
+    .held_valid         (held_valid),
     .config_enable      (config_enable),
     .slot_free          (slot_free),
     .expand_pop         (expand_pop),
@@ -536,11 +539,19 @@ module saumur_vbr (
     .bist_map           (bist_map)
   );
 
+  // A test_bist_en edge starts BIST only with ENABLE 0 and the block idle,
+  // taken live because u_regs' idle register is renewed only by an APB
+  // command. A beat taken as ENABLE falls reaches ingest_busy two cycles
+  // later, so run_ready and held_valid cover those cycles.
+  assign bist_pin_allowed = ~config_enable & ~run_ready & ~held_valid & (&slot_free)
+                            & ~(ingest_busy | ordinal_busy | lane0_busy | lane1_busy | expand_busy | gather_busy);
+
   vbr_bist u_bist (
     .clk                (clk),
     .core_rst           (core_rst),
     .test_mode          (test_mode),
     .test_bist_en       (test_bist_en),
+    .bist_pin_allowed   (bist_pin_allowed),
     .bist_start         (bist_start),
     .test_bist_done     (test_bist_done),
     .test_bist_fail     (test_bist_fail),

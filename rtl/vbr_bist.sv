@@ -8,6 +8,7 @@ module vbr_bist (
   input  logic        test_mode,
 
   input  logic        test_bist_en,
+  input  logic        bist_pin_allowed,
   input  logic        bist_start,
   output logic        test_bist_done,
   output logic        test_bist_fail,
@@ -33,7 +34,10 @@ module vbr_bist (
 
   logic pin_level;
   logic pin_last;
+  logic pin_edge;
+  logic pin_refused;
   logic start;
+  logic march_reset;
 
   // A level that is already high when the reset ends is not an edge.
   always_ff @(posedge clk) begin
@@ -45,7 +49,13 @@ module vbr_bist (
     end
   end
 
-  assign start = ~bist_busy & ((pin_level & ~pin_last) | bist_start);
+  assign pin_edge = pin_level & ~pin_last;
+  assign start    = ~bist_busy & ((pin_edge & bist_pin_allowed) | bist_start);
+
+  // A refused pin edge resets the idle march state, which clears the last
+  // result. It is kept off a run and off a register start.
+  assign pin_refused = pin_edge & ~bist_pin_allowed & ~bist_busy & ~bist_start;
+  assign march_reset = core_rst | pin_refused;
 
   // ==========================================================================
   // Clock gate
@@ -55,7 +65,7 @@ module vbr_bist (
 
   vbr_clock_gate u_gate (
     .clk         (clk),
-    .enable      (start | bist_busy | core_rst),
+    .enable      (start | bist_busy | march_reset),
     .test_enable (test_mode),
     .gated_clk   (march_clk)
   );
@@ -113,7 +123,7 @@ module vbr_bist (
   // After the last read, two cycles bring its compare into the map, one
   // cycle clears the datapath, and then the result is posted.
   always_ff @(posedge march_clk) begin
-    if (core_rst) begin
+    if (march_reset) begin
       bist_busy   <= 1'b0;
       bist_read   <= 1'b0;
       bist_write  <= 1'b0;

@@ -14,6 +14,7 @@ module vbr_ingest (
     input  logic [255:0] run_data,
     input  logic         run_last,
     output logic         run_ready,
+    output logic         held_valid,
 
     // control and credits
     input  logic         config_enable,
@@ -60,7 +61,6 @@ module vbr_ingest (
     logic         accept;
     logic         in_tile;
     logic         in_tile_next;
-    logic         held_valid;
     logic [255:0] held_data;
     logic         held_last;
     logic [7:0]   occupancy;

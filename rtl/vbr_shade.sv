@@ -50,6 +50,10 @@ module vbr_shade (
     logic        start;
     logic        release_q;
     logic        release_seen;
+    logic        release_counts;
+    logic        offer_q;
+    logic        first_taken;
+    logic        streamed;
     logic        last_seen;
     logic        last_taken;
     logic        finish;
@@ -101,9 +105,14 @@ module vbr_shade (
     // Tile control
     // ------------------------------------------------------------------------
 
-    assign start      = !shading & slot_ready[next_slot];
-    assign last_taken = offer_last_q & ready_q;
-    assign finish     = shading & (last_seen | last_taken) & (release_seen | release_q);
+    // A tile is being shaded from its first pixel word transfer: a release
+    // pulse counts from the cycle of that transfer on, each seen a cycle
+    // later, and a pulse before it is ignored.
+    assign start          = !shading & slot_ready[next_slot];
+    assign last_taken     = offer_last_q & ready_q;
+    assign first_taken    = offer_q & ready_q;
+    assign release_counts = release_q & (streamed | first_taken);
+    assign finish         = shading & (last_seen | last_taken) & (release_seen | release_counts);
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -114,6 +123,7 @@ module vbr_shade (
             shade_done   <= 1'b0;
             release_q    <= 1'b0;
             release_seen <= 1'b0;
+            streamed     <= 1'b0;
             last_seen    <= 1'b0;
         end else begin
             shade_take <= start;
@@ -124,11 +134,13 @@ module vbr_shade (
                 next_slot    <= !next_slot;
                 shade_slot   <= next_slot;
                 release_seen <= 1'b0;
+                streamed     <= 1'b0;
                 last_seen    <= 1'b0;
             end else if (finish) begin
                 shading      <= 1'b0;
             end else if (shading) begin
-                release_seen <= release_seen | release_q;
+                release_seen <= release_seen | release_counts;
+                streamed     <= streamed | first_taken;
                 last_seen    <= last_seen | last_taken;
             end
         end
@@ -228,13 +240,15 @@ module vbr_shade (
         end
     end
 
-    // last word taken, seen a cycle later
+    // a word and the last word taken, seen a cycle later
     always_ff @(posedge clk) begin
         if (rst) begin
             ready_q      <= 1'b0;
+            offer_q      <= 1'b0;
             offer_last_q <= 1'b0;
         end else begin
             ready_q      <= pix_ready;
+            offer_q      <= pix_valid;
             offer_last_q <= pix_valid & pix_last;
         end
     end
