@@ -34,7 +34,7 @@ include flow/handoff.mk
 # ----------------------------------------------------------------------------
 include scripts/own.mk
 include scripts/power.mk
-include eco/eco.mk
+include tb/before_mend.mk
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out build/signoff/early
@@ -47,11 +47,11 @@ early: place
 # database.
 CI_EARLY_THREADS ?= 12
 
-.PHONY: ci-early ci-floorplan
+.PHONY: ci-early ci-floorplan ci-bist-pin
 
 ci:
 	$(MAKE) --no-print-directory -j 4 check place own-route-guard-bad floorplan-check-bad
-	$(MAKE) --no-print-directory -j 2 ci-early ci-floorplan
+	$(MAKE) --no-print-directory -j 3 ci-early ci-floorplan ci-bist-pin
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(CI_EARLY_THREADS) --out build/signoff/early
@@ -59,30 +59,21 @@ ci-early:
 ci-floorplan:
 	python3 scripts/check_floorplan.py $(PLACED_ODB)
 
+ci-bist-pin:
+	$(MAKE) --no-print-directory bist-pin-timing bist-pin-timing-bad OWN_ODB=$(PLACED_ODB)
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Two levels, the base and then the ECO: release 1.3's routed layout
-# (saumur_vbr), then release 1.4's metal-only change of it (saumur_vbr_eco,
-# eco/eco.mk). The views under [[rebuilt]] are held to the ones built from
-# each layout. The ECO's synthesis, layout and views are built beside the
-# base's sign-off run, and the ECO's sign-off run beside the base's own
-# checks; the two sign-off runs, which both record into runs/signoff.csv,
-# never overlap, nor do the two levels' own checks, which share build/own.
-.PHONY: signoff-base signoff-base-run
+# The views under [[rebuilt]] are held to the ones built from the layout.
+# The sign-off run and the own checks share only the routed database.
+.PHONY: signoff-run
 
 signoff: flow
-	$(MAKE) --no-print-directory -j 2 signoff-base-run eco-prepare
-	$(MAKE) --no-print-directory -j 2 own-checks eco-signoff-run
-	$(MAKE) --no-print-directory eco-own-checks
-
-# One level alone
-signoff-base: flow
-	$(MAKE) --no-print-directory signoff-base-run
-	$(MAKE) --no-print-directory own-checks
-
-signoff-base-run:
 	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory -j 2 signoff-run own-checks
+
+signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
 
 clean:

@@ -82,8 +82,7 @@ or check that covers it.
        zero.
      - medium
      - A table access or BIST start is accepted only while disabled and
-       idle, else ``apb_pslverr``. ``test_bist_en`` is raised only while
-       idle; from release 1.4 the block refuses a pin edge outside idle
+       idle, else ``apb_pslverr``. A pin edge outside idle is refused
        (R17). The functional state is reset after BIST and software
        reloads the descriptors.
      - ``+test=bist`` (start while busy refused, pass, reload), also on the
@@ -194,13 +193,14 @@ same way. The findings are listed below.
        MUX2 (specification 11.6).
      - Size table (specification 11.5); floorplan check's group count
 
-3  Findings on the BIST pin ECO
-===============================
+3  Findings on release 1.4
+==========================
 
-Release 1.4 changes the pin start of BIST by a metal-only ECO on release
-1.3's routed layout (specification 9, interface datasheet 8.3). The change
-itself answers the first finding below; the plan for it was reviewed in the
-same way as the spare cells, with the three findings after it.
+Release 1.4 is a new layout of changed RTL sources. Its pin start of BIST
+(specification 9, interface datasheet 8.3) answers the first finding
+below, and the design of that change was reviewed in the same way as the
+spare cells, with the three findings after it. The last two rows are
+faults of release 1.3 that release 1.4 fixes.
 
 .. list-table::
    :header-rows: 1
@@ -212,20 +212,20 @@ same way as the spare cells, with the three findings after it.
      - Fix or reason for none
      - Covered by
    * - R17
-     - Up to release 1.3 a rising edge of ``test_bist_en`` starts BIST in
-       any state outside a run. An edge while a tile is in flight starts
-       the march over banks that the returns of outstanding tags still
-       write, so the march can read data that it did not write (a false
-       ``BIST_FAIL``), and the tile in flight is lost. The chip's test
-       controller cannot read ``STATUS`` to wait for ``IDLE``.
+     - In release 1.3 a rising edge of ``test_bist_en`` starts BIST in any
+       state outside a run. An edge while a tile is in flight starts the march over
+       banks that the returns of outstanding tags still write, so the
+       march can read data that it did not write (a false ``BIST_FAIL``),
+       and the tile in flight is lost. The chip's test controller cannot
+       read ``STATUS`` to wait for ``IDLE``.
      - high
-     - Fixed in release 1.4. The edge starts BIST only in a cycle in
-       which ``ENABLE`` is 0 and the block is idle; an edge in any other
+     - Fixed in the RTL. The edge starts BIST only in a cycle in which
+       ``ENABLE`` is 0 and the block is idle, and an edge in any other
        cycle is refused and not remembered. The register start is
        unchanged (interface datasheet 8.3, cases C26 and C27).
-     - ``+test=bist`` pin tests on the patched RTL (``make eco-check``),
-       on the ECO's netlist (sign-off's gate simulation), and failing on
-       the released RTL (``make eco-released``)
+     - The five pin tests of ``+test=bist`` (``+pin=enabled``, ``held``,
+       ``clear``, ``tile`` and ``falls``), on the RTL and in the gate
+       simulation of the new layout's sign-off
    * - R18
      - BIST by the pin passes after reset, tiles then flow, and the pin
        rises again. The edge is refused, ``test_bist_done`` is still 1
@@ -235,8 +235,8 @@ same way as the spare cells, with the three findings after it.
      - Fixed. A refused edge clears ``BIST_DONE``, ``BIST_FAIL`` and
        ``BIST_MAP``, with the ``u_bist`` clock gate enabled in that cycle
        (interface datasheet 8.3).
-     - ``+test=bist``, a refused edge after a passing run and after a
-       failing one, on the patched RTL and the ECO's netlist
+     - ``+test=bist`` (``+pin=clear``), a refused edge after a passing run
+       and after a failing one
    * - R19
      - ``ENABLE`` falls at edge c, a beat is taken in cycle c on the
        ``run_ready`` of cycle c-1, ``held_valid`` rises at c+1 and
@@ -246,27 +246,41 @@ same way as the spare cells, with the three findings after it.
      - Fixed. The pin start's idle term includes ``u_ingest``'s
        ``run_ready`` and ``held_valid``, taken live at the top level and
        not from ``u_regs``' sampled ``idle`` register.
-     - ``+test=bist``, a one-beat tile with the pin edge in each of the
-       cycles c to c+2; the spare rewiring's proof against the patched RTL
-       fails with ``held_valid`` left out
-       (``tests/cases/bist_pin_eco_no_held.txt``, ``make eco-equiv-bad``)
+     - ``+test=bist`` (``+pin=falls``), a one-beat tile with the pin edge
+       in each of the cycles c to c+2
    * - R20
-     - The detailed router moves neighbouring nets and clock trunks even
-       where their wires are fixed, and the clock tree key of
-       ``[frozen]`` compares only cells, places and sinks. A moved trunk
-       can take a few picoseconds of hold, and release 1.4 would sign off
-       below the margin that release 1.3 keeps for the chip's flat timing.
+     - A metal-only change of release 1.3's routed layout must keep every
+       other wire, but the detailed router moves neighbouring nets and
+       clock trunks, which can take hold margin from the chip's flat
+       timing.
      - medium
-     - The changed nets are routed in a session of their own with every
-       other net held as a special net, the untouched metal and via layers
-       are kept under ``[frozen]``, and release 1.4 has release 1.3's
-       targets of +6 ps hold at FF and +10 ps setup at SS as goals. The
-       router's rule check on the final database sends a layout with
-       markers back: the other net of a marker is routed again, never a
-       clock net, whose site is kept clear instead.
-     - The ECO level's ``frozen`` and ``goals`` checks
-       (``signoff/saumur_vbr_eco.toml``; both passed in run ``eco1``); the
-       final step's comparison of every net it did not route with the
-       base (``runs/bistpin1.rst``). Open: the held wires' corners, which
-       the router does not check, left corner-spacing markers
-       (``signoff/pending``)
+     - Not used. Release 1.4 is a new layout of the changed sources, so no
+       layer is frozen and no spare cell is used.
+     - The new layout's sign-off
+   * - R21
+     - An ``attr_release`` pulse in the cycles between a tile's start in
+       its slot and its first pixel word transfer, while no tile is
+       streamed or held, is taken as that tile's release. Its shading then
+       ends at its ``pix_last``, reads after ``pix_last`` return zero or
+       the next tile's words, and every later tile takes the pulse of the
+       one before it.
+     - high
+     - Fixed in ``u_shade``. A pulse counts only from the cycle of the
+       tile's first pixel word transfer, and one before it is ignored
+       (interface datasheet 5.3, case C19).
+     - The last part of ``+test=collide``, an extra pulse one to nine
+       cycles after the previous tile's release, which fails on the RTL
+       before the fix (``make bench-before-mend``)
+   * - R22
+     - ``test_bist_en`` is sampled by one ``clk`` register (``u_bist``'s
+       ``pin_level``), and its rising edge starts the march, but the func
+       and bist constraints hold it constant. Its path into that register
+       is timed for neither setup nor hold, and the hand-off Liberty
+       models carry no arc for it, so the chip's timing never checks it.
+     - medium
+     - Fixed in the constraints. ``test_bist_en`` has an input budget of
+       590 ps against ``clk`` in the func and bist modes and must be
+       driven from the ``clk`` domain (integration notes 4.2), so its
+       setup and hold are timed and the models carry both arcs.
+     - The BIST pin timing check: the pin's timing path in bist mode, and
+       its setup and hold arcs in the hand-off Liberty models

@@ -81,19 +81,24 @@ valid at the pin no later than the period less the budget after the edge,
 and it does not change before the edge. The SDC drives every input through
 a BUFx2 and loads every output with 5 fF.
 
-=========  =====  ============  ===============
-Ports      Clock  Input by      Output valid by
-=========  =====  ============  ===============
-``run_``   clk    410 ps        499 ps
-``req_``   clk    365 ps        544 ps
-``ret_``   clk    410 ps        499 ps
-``pix_``   clk    455 ps        454 ps
-``attr_``  clk    590 ps        319 ps
-``apb_``   pclk   5 ns          5 ns
-=========  =====  ============  ===============
+================  =====  ============  ===============
+Ports             Clock  Input by      Output valid by
+================  =====  ============  ===============
+``run_``          clk    410 ps        499 ps
+``req_``          clk    365 ps        544 ps
+``ret_``          clk    410 ps        499 ps
+``pix_``          clk    455 ps        454 ps
+``attr_``         clk    590 ps        319 ps
+``test_bist_en``  clk    590 ps        input only
+``apb_``          pclk   5 ns          5 ns
+================  =====  ============  ===============
 
-The ``test_`` pins have no budget in these modes. They are static, held to
-one ``clk`` period from or to the pin, and have no hold requirement.
+``test_bist_en`` is sampled by one ``clk`` register without a synchronizer,
+and its rising edge starts BIST. It must therefore be driven from the
+``clk`` domain and meet its budget, setup and hold, at the pin. The other
+``test_`` pins have no budget in these modes. They are static, held to one
+``clk`` period from or to the pin, and have no hold requirement. In shift
+mode ``test_bist_en`` is held in the same way.
 
 4.3  Timing model figures
 -------------------------
@@ -108,12 +113,8 @@ edges, and clock-to-output at the 5.76 fF column, in func mode. The models
 carry no derate, so the chip's own derates apply to them. A negative setup
 time means that data may arrive after the clock edge at the pin.
 
-The BIST pin ECO of release 1.4 is not signed off yet, and its models
-are not committed (``runs/bistpin1.rst``). In its first layout the
-``run_ready`` register's output net also ran to a spare gate beside
-``u_bist``, and the model's ``run_`` clock-to-output grew to 578 to 581 ps
-at the slow corner and 341 ps at the fast one; the later layouts place
-that gate beside the register.
+Release 1.3's models carry no arc for ``test_bist_en``, which was then a
+constant in the func constraints.
 
 ==========================  ==================  ==================
 Figure                      Slow (0.63 V)       Fast (0.77 V)
@@ -175,10 +176,11 @@ functional ``clk`` period (909 ps) from or to each pin.
 ----------------
 
 BIST runs on ``clk`` at 909 ps. Its start from ``test_bist_en`` or over
-APB, the state in which the pin may rise, its results and the descriptor
-reload that must follow it are given in the datasheet, section 8.3. A run
-lasts up to 2.33 us at 909 ps, from the cycle count of the specification,
-section 9.
+APB, the state in which a pin edge starts it, its results and the
+descriptor reload that must follow it are given in the datasheet, section
+8.3. A run lasts up to 2.33 us at 909 ps, from the cycle count of the
+specification, section 9. BIST from the pin needs ``clk`` and ``rst_n``
+alone, and ``pclk`` may be stopped.
 
 ``test_bist_done`` and ``test_bist_fail`` are static pins with no hold
 relation, so the test controller should take ``test_bist_fail`` once
@@ -214,8 +216,8 @@ the supply on each rail at 1.25 times full load.
 ========
 
 ``make handoff`` writes the views below into ``build/handoff`` from the
-final routed database (``HANDOFF_RESULTS``, by default the ECO run's
-results). It takes about 12 minutes.
+final routed database (``HANDOFF_RESULTS``, by default the results of the
+flow's ECO stage). It takes about 12 minutes.
 
 ===========================  ===========  ===========  ==========================================
 File                         Corner       Mode         Made by
@@ -275,12 +277,11 @@ Rule                                                  Given in
 the cache's answer bound                              datasheet, section 3.2
 each return with the tag and data of its own          datasheet, sections 3.1 and 3.3
 request
-base entries in ascending order and each              specification, section 3.2
-descriptor's ``reciprocal``
+base entries below ``DRAW_COUNT`` not decreasing,     specification, section 3.2
+and each descriptor's ``reciprocal``
 attribute reads of streamed ordinals only             datasheet, section 5.2
-``test_bist_en`` raised only while ``IDLE`` is 1      datasheet, section 8.3
-(up to release 1.3; release 1.4 refuses an edge
-outside idle and clears the BIST results)
+``test_bist_en`` raised only while ``ENABLE`` was 0   datasheet, section 8.3
+and ``IDLE`` was 1, on release 1.3 parts
 the minimum lengths of ``rst_n`` and ``presetn``      datasheet, section 9.2
 the neighbours' own reset with ``rst_n``              datasheet, section 9.4
 ====================================================  ===============================

@@ -75,7 +75,8 @@ of a tile.
 
 A beat transfers in a cycle in which ``run_valid`` and ``run_ready`` are
 both high. The block reads ``run_data`` and ``run_last`` only in that
-cycle. The run buffers hold up to 128 beats.
+cycle. The run buffers hold up to 128 beats. Up to two more beats wait in
+the issue stage, so at most 130 beats are taken ahead of resolution.
 
 ``run_ready`` in cycle ``c + 1`` follows from the state in cycle ``c``. It
 is high unless one of the conditions below holds in cycle ``c``.
@@ -220,9 +221,10 @@ words. A read of any other address returns whatever the bank half holds.
 The shader sends exactly one ``attr_release`` pulse of one cycle for each
 tile, in or after the cycle of the tile's first pixel word transfer. The
 pulse may come before the ``pix_last`` transfer, in the same cycle or
-after it. A pulse while no tile is being shaded is ignored. The tile's
-shading ends once both the ``pix_last`` transfer and the pulse have been
-seen, and its slot is then free for the next tile in that slot.
+after it. A tile is being shaded from its first pixel word transfer until
+its shading ends, and a pulse while no tile is being shaded is ignored.
+The tile's shading ends once both the ``pix_last`` transfer and the pulse
+have been seen, and its slot is then free for the next tile in that slot.
 
 6  APB
 ======
@@ -313,8 +315,11 @@ Address  Name            Access  Fields                                      Aft
 =======  ==============  ======  ==========================================  ==============
 
 The bits of ``ERRORS`` are described in the specification, section 8, and
-the words of a descriptor in section 3.2. A write of a value wider than a
-field keeps the field's bits. Reads return zero in unused bits.
+the words of a descriptor in section 3.2. An access whose ``K4`` is at
+least four ``clk`` cycles after a return sees its ``TAG``, and a tile's
+other errors are set before its first ``pix_valid``. A write of a value
+wider than a field keeps the field's bits. Reads return zero in unused
+bits.
 
 7.2  Access rules
 -----------------
@@ -329,7 +334,9 @@ all reads are accepted. A write to a read-only register changes nothing.
 
 ``BUILD_IDLE`` is 1 when no beat is held, no tile is being built, no record
 is queued and no tag is outstanding. ``IDLE`` is 1 when, in addition, both
-slots are free. Neither looks at BIST.
+slots are free. Neither looks at BIST. ``BUILD_IDLE`` and ``IDLE``, as
+read and as judged at ``K4``, follow a transfer at the ports within six
+``clk`` cycles.
 
 7.3  Enable
 -----------
@@ -346,8 +353,9 @@ next beat may be accepted.
 A write to ``DESC_CTRL`` with bit 8 set copies them into descriptor
 ``index`` of both lanes' copies. With bit 8 clear it copies lane 0's
 descriptor ``index`` into them, which is done by the time the access
-completes. The base table and the descriptors keep their contents through
-``rst_n``.
+completes. A ``DESC_CTRL`` access while BIST runs reaches no descriptor,
+and a read leaves the staging words undefined. The base table and the
+descriptors keep their contents through ``rst_n``.
 
 8  Test pins
 ============
@@ -355,8 +363,11 @@ completes. The base table and the descriptors keep their contents through
 8.1  Ports
 ----------
 
-The test controller uses the ports below. They are static in functional
-operation and are taken in the ``clk`` domain.
+The test controller uses the ports below, which are taken in the ``clk``
+domain. ``test_bist_en`` is sampled by one ``clk`` register without a
+synchronizer, so it must be driven from the ``clk`` domain and meet its
+input budget, setup and hold, at the pin (Saumur-VBR integration notes,
+section 4.2). The other pins are static in functional operation.
 
 ==================  ===  =====  ===============================================
 Port                Dir  Width  Function
@@ -375,8 +386,10 @@ Port                Dir  Width  Function
 
 ``test_mode`` opens every clock gate. With ``test_scan_en`` also high, the
 eight scan chains shift from ``test_scan_in[k]`` to ``test_scan_out[k]``
-on ``clk``. Every flip-flop of the design is on a chain (the spare flip-flops of the layout are not), and the chains invert. The
-chains are stitched in layout, so the RTL drives ``test_scan_out`` to 0.
+on ``clk``. With ``test_scan_en`` low the block works as in functional
+operation. Every flip-flop of the design is on a chain (the spare
+flip-flops of the layout are not), and the chains invert. The chains are
+stitched in layout, so the RTL drives ``test_scan_out`` to 0.
 The chains and the tester timing are given in the specification, section
 11.4.
 
@@ -388,16 +401,18 @@ samples ``test_bist_en`` high after one that sampled it low, or edge
 ``K4`` of an accepted write of 1 to ``BIST_START`` (section 6.2). A level
 that is already high when the ``clk`` reset ends is not a rising edge.
 
-From release 1.4 a pin edge ``E0`` starts BIST only if, in the cycle after
-``E0``, ``ENABLE`` is 0, ``run_ready`` is low, no beat transferred in the
-cycle before, and the block is idle as ``IDLE`` defines it (section 7.2).
-This state is taken in that cycle and not from ``STATUS``, which is
-renewed only by an access. An edge in any other cycle outside a run is
-refused. It is not remembered, so a level held high starts nothing once
-the block becomes idle, and it clears ``BIST_DONE``, ``BIST_FAIL`` and
-``BIST_MAP``. An edge while BIST runs is ignored. Up to release 1.3 every
-edge outside a run started BIST, and ``test_bist_en`` had to rise only
-while ``IDLE`` was 1.
+A pin edge ``E0`` starts BIST only if, in the cycle after ``E0``,
+``ENABLE`` is 0, ``run_ready`` is low, no beat transferred in the cycle
+before, and the block is idle as ``IDLE`` defines it (section 7.2). This
+state is taken in that cycle and not from ``STATUS``, which is renewed
+only by an access. An edge in any other cycle outside a run is refused. It
+is not remembered, so a level held high starts nothing once the block
+becomes idle, and it clears ``BIST_DONE``, ``BIST_FAIL`` and
+``BIST_MAP``. An edge while BIST runs is ignored. A pin edge ``E0``, or a
+``BIST_START`` write whose ``K4`` falls, at or after the previous run's
+``E0 + 2564`` starts a new run. Release 1.3 started BIST at every edge
+outside a run, so on its parts ``test_bist_en`` had to rise only while
+``ENABLE`` was 0 and ``IDLE`` was 1.
 
 The events of a run are listed below.
 
@@ -460,11 +475,13 @@ slots and the tag table. The base table and the descriptors are not reset
 
 The ``clk`` logic is in reset from the second or third ``clk`` edge after
 ``rst_n`` falls to the second or third edge after it rises. The APB side
-sees that reset until 2 to 3 ``pclk`` edges after the ``clk`` logic leaves
-it. An access that starts while the APB side sees the reset ends with
-``apb_pslverr``, and an access that starts later is served. For an access
-already under way when ``rst_n`` falls, both the response and whether the
-write took effect are free.
+sees the reset from 2 to 3 ``pclk`` edges after the ``clk`` logic enters
+it, and an access that starts before then is one under way when ``rst_n``
+falls. It sees the reset until 2 to 3 ``pclk`` edges after the ``clk``
+logic leaves it. An access that starts while the APB side sees the reset
+ends with ``apb_pslverr``, and an access that starts later is served. For
+an access already under way when ``rst_n`` falls, both the response and
+whether the write took effect are free.
 
 An access in progress when ``presetn`` falls is abandoned by the master,
 and whether its register access took effect is free. An access that starts
@@ -505,7 +522,7 @@ Ports                                           ``rst_n``                      `
                                                                                ``pclk`` edge after
                                                                                ``presetn`` falls, with
                                                                                ``apb_psel`` low
-``apb_prdata``                                  zero after each access         hold
+``apb_prdata``                                  zero after each access         free
 ``apb_irq``                                     falls within 4 ``pclk``        no effect
                                                 cycles
 ==============================================  =============================  ============================
@@ -644,10 +661,12 @@ by its plusarg of the testbench ``saumur_vbr_tb``.
        with reads checked while the shader holds the tile after
        ``pix_last``
    * - C19
-     - ``attr_release`` while no tile is shaded
+     - ``attr_release`` while no tile is shaded, also between a tile's
+       start in its slot and its first pixel word transfer
      - Ignored.
      - ``+test=resets``, a pulse in the first cycle after ``rst_n``,
-       ``+test=reset_sweep``
+       ``+test=reset_sweep``, ``+test=collide`` (its last part, a pulse
+       two to nine cycles after the previous tile's release)
    * - C20
      - Write of 1 to an ``ERRORS`` bit in the ``clk`` cycle in which a new
        error sets the same bit
@@ -657,18 +676,18 @@ by its plusarg of the testbench ``saumur_vbr_tb``.
    * - C21
      - ``BIST_START`` written with its ``K4`` in the cycle in which
        ``test_bist_en`` is first sampled high
-     - One BIST run. The write is accepted only with ``ENABLE`` 0 and
-       ``IDLE`` 1, where the edge is also taken. An edge refused in that
-       cycle (release 1.4) does not stop the run that the write starts.
+     - One BIST run, whether the edge is taken or refused. The write is
+       accepted only with ``ENABLE`` 0 and ``IDLE`` 1.
      - ``+test=bist``, run length and macro accesses of one march
    * - C22
      - ``BIST_START`` written, or ``test_bist_en`` raised, while BIST
        runs
-     - The write is accepted without ``apb_pslverr``, and both are
-       ignored. The run goes on.
-     - ``+test=bist``, ``BIST_START`` written during a run, run length.
-       A rising ``test_bist_en`` during a run started over APB is not
-       driven (section 10.2).
+     - A pin edge is ignored. A write that section 7.2 accepts is
+       ignored, one that it refuses ends with ``apb_pslverr``, and the run
+       goes on.
+     - ``+test=bist``, ``BIST_START`` written and accepted during a run,
+       run length. A rising ``test_bist_en`` during a run started over APB
+       and a refused write are not driven (section 10.2).
    * - C23
      - ``ENABLE`` cleared while a tile is built
      - The tile is accepted through its ``run_last`` beat and completed,
@@ -690,7 +709,7 @@ by its plusarg of the testbench ``saumur_vbr_tb``.
        ``+test=reset_sweep``, nine ``pclk`` cycles
    * - C26
      - ``test_bist_en`` rises while ``ENABLE`` is 1 or the block is not
-       idle (release 1.4)
+       idle
      - Refused and not remembered. ``BIST_DONE``, ``BIST_FAIL`` and
        ``BIST_MAP`` are cleared, and the tile in flight is completed
        unchanged.
@@ -699,7 +718,7 @@ by its plusarg of the testbench ``saumur_vbr_tb``.
        after a passing and a failing run, the level held high into idle
    * - C27
      - ``test_bist_en`` rises in the cycle in which ``ENABLE`` falls while
-       a beat transfers, or in one of the two cycles after (release 1.4)
+       a beat transfers, or in one of the two cycles after
      - Refused as in C26. The beat's tile is completed.
      - ``+test=bist``, a one-beat tile with the edge in each of the three
        cycles
@@ -721,4 +740,5 @@ The cases below are not produced by any bench run and are left as misses.
   that state.
 * C10 with the tag issued again after the reset, which the neighbours must
   prevent (section 9.4).
-* C22 with ``test_bist_en`` rising during a run started over APB.
+* C22 with ``test_bist_en`` rising during a run started over APB, and
+  with a ``BIST_START`` write during a run that section 7.2 refuses.

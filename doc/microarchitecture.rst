@@ -9,8 +9,9 @@ Saumur-VBR microarchitecture
 1  Units
 ========
 
-The top ``saumur_vbr`` (``rtl/saumur_vbr.sv``) holds only unit instances and
-the ``clk`` reset synchronizer. Each unit is one module ``vbr_NAME`` in
+The top ``saumur_vbr`` (``rtl/saumur_vbr.sv``) holds the unit instances, the
+``clk`` reset synchronizer and the idle term of the BIST pin start
+(section 4.10). Each unit is one module ``vbr_NAME`` in
 ``rtl/vbr_NAME.sv`` with one instance ``u_NAME``. Lane 0 and lane 1 are two
 instances of ``vbr_lane``.
 
@@ -54,7 +55,8 @@ term one cycle ahead of the access.
 All logic resets synchronously on ``rst`` (active high). ``rst`` is the
 synchronized ``rst_n`` ORed with the one-cycle clear at the end of BIST,
 registered in ``u_bist``. ``u_regs`` and ``u_bist`` use the synchronized
-``rst_n`` alone (``core_rst``).
+``rst_n`` alone (``core_rst``). A refused pin edge also resets the march
+registers of ``u_bist``, which clears its results.
 
 3  Run path pipeline
 ====================
@@ -120,6 +122,7 @@ run0_length             12      even run length, 0 when empty
 run0_number             20      even run number
 run1_length             12      odd run length, 0 when empty
 run1_number             20      odd run number
+held_valid              1       a beat transferred in the cycle before
 ingest_busy             1       beat held, buffer not empty, or in a tile
 error_long              1       pulse
 error_short             1       pulse
@@ -219,6 +222,7 @@ Signal                  Width   Meaning
 ======================  ======  =============================================
 shade_take              1       pulse: starts shading ``shade_slot``
 shade_done              1       pulse: ``pix_last`` taken and release seen
+                                from the first word transfer on
 shade_slot              1       slot being shaded
 shade_map_read          1       map read of word ``shade_map_address``
 shade_map_address       8
@@ -262,6 +266,19 @@ bist_busy               1
 bist_done               1
 bist_fail               1
 bist_map                14
+======================  ======  =============================================
+
+4.10  At the top level
+----------------------
+
+The signal below is combinational in ``saumur_vbr``.
+
+======================  ======  =============================================
+Signal                  Width   Meaning
+======================  ======  =============================================
+bist_pin_allowed        1       a pin edge may start BIST: ``ENABLE`` 0,
+                                ``run_ready`` and ``held_valid`` low, both
+                                slots free and no unit busy
 ======================  ======  =============================================
 
 5  Wrappers

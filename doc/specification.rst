@@ -23,7 +23,9 @@ slot is one pixel map (256 words of eight ordinals) and one bank half (256
 words of 256 bits, word ``{ordinal[6:0], part}``).
 
 The block is one level, ``saumur_vbr``, clocked by ``clk`` at 1.1 GHz
-(909 ps) and by the asynchronous APB clock ``pclk`` at 100 MHz.
+(909 ps) and by the asynchronous APB clock ``pclk`` at 100 MHz. The two
+clocks may have any phase, and the figures given in cycles hold at the
+nominal periods.
 
 2  Ports
 ========
@@ -49,10 +51,11 @@ taken as the interface datasheet, section 2.3 gives.
 ---------------
 
 The bin's draws are held in two tables. The base table holds ``BASE_DEPTH``
-(32) 20-bit base numbers, which software writes in ascending order. The
-descriptor table holds one 256-bit descriptor per draw. ``DRAW_COUNT`` gives
-the number of draws in use and ``PRIM_COUNT`` the first number past the
-last draw.
+(32) 20-bit base numbers. Entries below ``DRAW_COUNT`` must not decrease,
+and later entries have no effect. Of equal entries the higher index takes
+the numbers, and the lower draw is empty. The descriptor table holds one
+256-bit descriptor per draw. ``DRAW_COUNT`` gives the number of draws in
+use and ``PRIM_COUNT`` the first number past the last draw.
 
 A run with number ``n`` belongs to draw ``d``, the largest index below
 ``DRAW_COUNT`` with ``BASE[d] <= n``. It is out of range when ``n`` is at or
@@ -133,11 +136,12 @@ and 5.
 4.1  Rates inside a tile
 ------------------------
 
-The block resolves two runs and writes eight pixels per cycle. A long run
-takes one cycle for every map word that it ends or fills. The gather
-issues one request per cycle while records are queued. With 50 tags and a
-cache that answers in 48 cycles, a tag is reused exactly 50 cycles after
-its request, so requests never wait for a tag.
+The block resolves two runs and writes eight pixels per cycle. An empty
+slot takes its lane's cycle as a run does, so a beat takes at least four
+cycles. A long run takes one cycle for every map word that it ends or
+fills. The gather issues one request per cycle while records are queued.
+With 50 tags and a cache that answers in 48 cycles, a tag is reused
+exactly 50 cycles after its request, so requests never wait for a tag.
 
 The run path holds at most 16 records between resolution and request
 issue. When first appearances come faster than one in four runs, the queue
@@ -247,7 +251,8 @@ Bit      Case and outcome
 LONG     runs cover more than 2048 pixels: the run that crosses pixel 2048
          is cut there and later runs up to ``run_last`` are discarded
 SHORT    the tile ends below 2048 pixels: the rest is background
-RANGE    an out-of-range number: ordinal ``0xFF``, no record
+RANGE    an out-of-range number in a run that is not empty, not background
+         and not discarded: ordinal ``0xFF``, no record
 FULL     a distinct number after the 128th: ordinal ``0xFF``, no record
 TAG      a return whose tag is not outstanding: dropped
 =======  ==================================================================
@@ -265,12 +270,12 @@ section 8.3.
 
 BIST is started by a write of 1 to ``BIST_START``, which is accepted only
 while ``ENABLE`` is 0 and ``IDLE`` is 1, or by a rising edge of
-``test_bist_en``. From release 1.4 the edge starts BIST only in a cycle in
-which ``ENABLE`` is 0 and the block is idle, with no beat taken or held at
-the beat port. An edge in any other cycle is refused and is not
-remembered, so a level held high starts nothing once the block becomes
-idle. A refused edge clears ``BIST_DONE``, ``BIST_FAIL`` and ``BIST_MAP``.
-Up to release 1.3 every edge outside a run started BIST.
+``test_bist_en``. The edge starts BIST only in a cycle in which ``ENABLE``
+is 0 and the block is idle, with no beat taken or held at the beat port.
+An edge in any other cycle is refused and is not remembered, so a level
+held high starts nothing once the block becomes idle. A refused edge
+clears ``BIST_DONE``, ``BIST_FAIL`` and ``BIST_MAP``. Release 1.3 started
+BIST at every edge outside a run.
 
 10  Test modes
 ==============
@@ -284,8 +289,8 @@ The block is laid out flat in ASAP7 on a 264.87 x 176.58 um die. The 14
 macros of section 5 stand on the edges where their data enters and leaves,
 a grid from the M1 rails to an M9 mesh takes power from bumps above the
 block, one clock tree serves each clock, and eight scan chains run through
-every flip-flop but the spares. Signals route on M2 to M7. A figure measured on a layout
-names the run that made it (``runs/``).
+every flip-flop but the spares. Signals route on M2 to M7. A figure
+measured on a layout names the run that made it (``runs/``).
 
 11.1  Floorplan
 ---------------
@@ -753,10 +758,10 @@ The counts give the cause of the excess over the plan.
 -----------------
 
 Spare cells let a later fix of control logic be made in the metal layers
-alone. They stand in groups on a regular grid over the standard-cell rows
-and are placed by ``flow/spares.tcl`` after global placement, once the
-chains are stitched, and before the clock tree. The placer's legalization
-then fits them into the rows with the rest.
+alone, and none is in use. They stand in groups on a regular grid over the
+standard-cell rows and are placed by ``flow/spares.tcl`` after global
+placement, once the chains are stitched, and before the clock tree. The
+placer's legalization then fits them into the rows with the rest.
 
 A group holds the cells that a change of a few control terms needs. ASAP7
 has no MUX2, so an AO22 stands in its place. The cells are listed below.
@@ -796,23 +801,13 @@ area is the sum of the 2,208 row boxes of the placed database of run
 ``route10`` (``3_3_place_gp.odb``), read by an odb query. A pitch of 20 um
 gives 28,355.9 / 400 = 71 groups. Of the grid's 13 x 9 points, 10 um in
 from the core's corner, 71 fall on free rows and 46 inside a macro or its
-halo in run ``route10``. The change that a late fix most likely needs is
-the BIST start's idle term in ``u_bist``, about 11 inputs and 20 gates, so
-four more groups stand 10 um from the centre of ``u_bist``'s cells on each
-diagonal. The block of run ``route10`` then holds 75 groups, 975 cells and
-96.2 um2, which is 0.21% of the core and adds 0.21 points of utilization.
+halo in run ``route10``. Four more groups stand 10 um from the centre of
+``u_bist``'s cells on each diagonal, enough for a late change of the BIST
+start's idle term (about 11 inputs and 20 gates). The block of run
+``route10`` then holds 75 groups, 975 cells and 96.2 um2, which is 0.21%
+of the core and adds 0.21 points of utilization.
 The floorplan check (``scripts/check_floorplan.py``) requires at least 70
 groups, one or more in each sixth of the core (three columns by two rows),
 four within 20 um of ``u_bist``'s centre, the mix above in every group,
 every input tied in its own group, and no spare flip-flop on a chain.
-
-The BIST pin ECO of release 1.4 (section 9) takes five spare cells for
-the pin start's idle term: a NAND2 of group 57, the group nearest
-``u_ingest``'s ``run_ready`` and ``held_valid`` registers, and of group
-34, the group whose centre lies nearest that of ``u_bist``'s cells
-(4.1 um) and also nearest the ``config_enable`` register and the
-``idle`` term's driver, a NAND2, the OA21, the AO21 and one inverter. Each
-NAND2 stands near the registers that it reads, so that their nets grow
-little; only its output runs to ``u_bist``. The other cells
-of those groups and the other 73 groups stay spare (``runs/bistpin1.rst``).
 

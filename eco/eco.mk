@@ -4,7 +4,7 @@
 
 ECO_SRC    := build/eco/src
 ECO_PATCH  := eco/bist_pin_start.patch
-ECO_CONFIG := signoff/saumur_vbr_eco.toml
+ECO_CONFIG := eco/saumur_vbr_eco.toml
 
 .PHONY: eco-rtl eco-check eco-released
 

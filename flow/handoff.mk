@@ -5,7 +5,7 @@
 HANDOFF_RESULTS ?= build/flow/results/asap7/saumur_vbr/eco
 HANDOFF_DIR     ?= build/handoff
 # Release 1.3's layout; the hand-off of release 1.4 (eco/eco.mk) goes to views/
-HANDOFF_VIEWS   ?= views/base
+HANDOFF_VIEWS   ?= views
 HANDOFF_LOGS     = $(HANDOFF_DIR)/logs
 HANDOFF_MODES   := func bist shift
 HANDOFF_CORNERS := slow fast

@@ -16,8 +16,8 @@ EDGE_LAYERS = {"M4": ("west", "east"), "M5": ("south", "north")}
 SUPPLY_LAYER = "M9"
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 MODES = {
-    "func": {"test_mode": 0, "test_scan_en": 0, "test_bist_en": 0},
-    "bist": {"test_mode": 0, "test_scan_en": 0, "test_bist_en": 1},
+    "func": {"test_mode": 0, "test_scan_en": 0},
+    "bist": {"test_mode": 0, "test_scan_en": 0},
     "shift": {"test_mode": 1, "test_scan_en": 1},
 }
 PERIODS = {"func": {"clk": 909, "pclk": 10000}, "bist": {"clk": 909, "pclk": 10000}, "shift": {"clk": 10000, "pclk": 10000}}

@@ -7,9 +7,10 @@ OWN_ODB     ?= $(firstword $(wildcard $(OWN_RESULTS)/6_final.odb) $(OWN_RESULTS)
 OWN_WORK    := $(CURDIR)/build/own
 
 .PHONY: own-checks own-checks-bad own-scan own-scan-bad own-xprop own-xprop-bad \
-        own-power own-power-bad own-vt own-vt-bad own-route-guard-bad ir-picture
+        own-power own-power-bad own-vt own-vt-bad own-route-guard-bad ir-picture \
+        own-bist-pin own-bist-pin-bad bist-pin-timing bist-pin-timing-bad
 
-own-checks: own-scan own-xprop own-power own-vt
+own-checks: own-scan own-xprop own-power own-vt own-bist-pin
 
 # Drop map of a whole sign-off run, committed as doc/images/saumur_vbr_ir.png
 IR_FOLDER ?= build/signoff/saumur_vbr/ir
@@ -18,7 +19,7 @@ ir-picture:
 	python3 scripts/ir_picture.py $(IR_FOLDER) doc/images/saumur_vbr_ir.png
 
 # Each bad case must fail, so its failure is the target's success.
-own-checks-bad: own-scan-bad own-xprop-bad own-power-bad own-vt-bad own-route-guard-bad
+own-checks-bad: own-scan-bad own-xprop-bad own-power-bad own-vt-bad own-route-guard-bad own-bist-pin-bad
 
 # ----------------------------------------------------------------------------
 # Scan shift
@@ -63,6 +64,26 @@ own-vt:
 
 own-vt-bad:
 	! python3 scripts/vt_share.py tests/cases/vt_bad.v
+
+# ----------------------------------------------------------------------------
+# BIST start pin
+# ----------------------------------------------------------------------------
+# test_bist_en must reach its register with setup and hold timed in the
+# bist mode, and the hand-off models must keep both arcs. CI runs the
+# timing half on the placed database.
+OWN_MODELS ?= $(HANDOFF_DIR)/saumur_vbr_slow.lib $(HANDOFF_DIR)/saumur_vbr_fast.lib
+
+bist-pin-timing:
+	python3 scripts/bist_pin_timing.py timing --odb $(OWN_ODB) --sdc constraints/bist.sdc
+
+bist-pin-timing-bad:
+	! python3 scripts/bist_pin_timing.py timing --odb $(OWN_ODB) --sdc tests/cases/bist_pin_constant.sdc
+
+own-bist-pin: bist-pin-timing
+	python3 scripts/bist_pin_timing.py arcs $(OWN_MODELS)
+
+own-bist-pin-bad: bist-pin-timing-bad
+	! python3 scripts/bist_pin_timing.py arcs tests/cases/bist_pin_no_arcs.lib
 
 # ----------------------------------------------------------------------------
 # The ECO's routing guard (flow/eco.tcl): it must stop on a report with

@@ -69,6 +69,13 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to the next"
 
+# BIST start pin, driven from the clk domain of the chip, against the mean
+# clk arrival
+[[timing.port]]
+name = "test_bist_en"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.590]
+
 # Tester timing of the scan ports in shift, against the mean clk arrival
 [[timing.port]]
 name = "test_scan_*"
@@ -119,13 +126,12 @@ reason   = "APB response words, held while the acknowledge is up and taken after
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Written by make handoff from release 1.3's routed database; make
-# handoff-views copies them into views/base/. The hand-off views in views/
-# are the ECO level's (signoff/saumur_vbr_eco.toml).
+# Written by make handoff from the routed database; make handoff-views
+# copies them into views/.
 [[rebuilt]]
-committed = "views/base/saumur_vbr.lef"
+committed = "views/saumur_vbr.lef"
 built     = "build/handoff/saumur_vbr.lef"
 
 [[rebuilt]]
-committed = "views/base/saumur_vbr_*.lib"
+committed = "views/saumur_vbr_*.lib"
 built     = "build/handoff/saumur_vbr_*.lib"

@@ -457,6 +457,10 @@ module saumur_vbr_tb;
   bit  stray_held       = 1'b0;
   bit  sh_release_with  = 1'b0;
   int  build_reads      = 0;
+  int  sh_extra_tile    = -1;
+  int  sh_extra_gap     = 0;
+  int  sh_extra_hold    = 0;
+  bit  sh_read_releasing = 1'b0;
 
   // ==========================================================================
   // Agent state
@@ -498,6 +502,8 @@ module saumur_vbr_tb;
   longint  pix_first   [MAX_TILES];
   longint  pix_last_at [MAX_TILES];
   longint  release_on  [MAX_TILES];
+  longint  pix_offered [MAX_TILES];
+  longint  extra_on;
   int      releases_before = 0;
   int      releases_with   = 0;
   int      releases_after  = 0;
@@ -505,6 +511,7 @@ module saumur_vbr_tb;
   longint  map_reads_mark [2];
   bit      rd_pending  [8];
   logic [255:0] rd_expect [8];
+  int      rd_tile     [8];
   logic [255:0] attr_hold;
   int      reads_in_flight;
   longint  returns_total;
@@ -558,7 +565,9 @@ module saumur_vbr_tb;
       runs_taken[index] = 0;
       sh_reads[index]   = 0;
       sh_slot[index]    = -1;
+      pix_offered[index] = -1;
     end
+    extra_on = -1;
     tiles_done = tile;
     map_reads_mark[0] = vbr_macro_count_pkg::reads[4];
     map_reads_mark[1] = vbr_macro_count_pkg::reads[5];
@@ -627,7 +636,8 @@ module saumur_vbr_tb;
       else if (reset_seen) begin
         if (rd_pending[slot_now]) begin
           if (attr_data !== rd_expect[slot_now]) begin
-            fail($sformatf("attr_data mismatch in tile %0d: got %h expected %h", sh_tile, attr_data, rd_expect[slot_now]));
+            fail($sformatf("attr_data mismatch in tile %0d: got %h expected %h", rd_tile[slot_now], attr_data,
+                           rd_expect[slot_now]));
           end
           attr_hold = attr_data;
           rd_pending[slot_now] = 1'b0;
@@ -784,6 +794,9 @@ module saumur_vbr_tb;
       if (pix_forbid && pix_valid) begin
         fail($sformatf("tile %0d offered to the shader before its run_last beat", sh_tile));
       end
+      if (pix_valid && sh_tile < tiles && sh_word == 0 && pix_offered[sh_tile] < 0) begin
+        pix_offered[sh_tile] = cycle;
+      end
       if (pix_valid && pix_ready) begin
         if (sh_tile >= tiles) begin
           fail($sformatf("pixel word %h beyond the last tile", pix_data));
@@ -833,6 +846,20 @@ module saumur_vbr_tb;
           attr_release <= 1'b1;
           sh_released = 1'b1;
           release_on[sh_tile] = cycle + 1;
+          if (sh_tile == sh_extra_tile) begin
+            extra_on = cycle + 1 + sh_extra_gap;
+          end
+          if (sh_read_releasing && sh_count > 0) begin
+            // A read of the tile's first ordinal in the cycle of its pulse
+            request = tile_req_base[sh_tile] + 2 * sh_list[0];
+            attr_valid <= 1'b1;
+            attr_addr  <= 8'({sh_list[0][6:0], 1'b0});
+            rd_pending[(slot_now + 5) % 8] = 1'b1;
+            rd_tile[(slot_now + 5) % 8]    = sh_tile;
+            rd_expect[(slot_now + 5) % 8]  = record_word(req_mem[request]);
+            reads_in_flight++;
+            sh_reads[sh_tile]++;
+          end
         end
         else begin
           sh_wait++;
@@ -844,6 +871,7 @@ module saumur_vbr_tb;
         attr_valid <= 1'b1;
         attr_addr  <= 8'({sh_list[sh_pick % sh_count][6:0], 1'(sh_pick[0] ^ sh_pick[3])});
         rd_pending[(slot_now + 5) % 8] = 1'b1;
+        rd_tile[(slot_now + 5) % 8]    = sh_tile;
         rd_expect[(slot_now + 5) % 8]  = record_word(req_mem[request]);
         reads_in_flight++;
         sh_reads[sh_tile]++;
@@ -854,6 +882,7 @@ module saumur_vbr_tb;
         attr_valid <= 1'b1;
         attr_addr  <= 8'($urandom);
         rd_pending[(slot_now + 5) % 8] = 1'b1;
+        rd_tile[(slot_now + 5) % 8]    = sh_tile;
         rd_expect[(slot_now + 5) % 8]  = '0;
         reads_in_flight++;
         zero_reads--;
@@ -864,9 +893,15 @@ module saumur_vbr_tb;
         attr_valid <= 1'b1;
         attr_addr  <= 8'($urandom);
         rd_pending[(slot_now + 5) % 8] = 1'b1;
+        rd_tile[(slot_now + 5) % 8]    = sh_tile;
         rd_expect[(slot_now + 5) % 8]  = '0;
         reads_in_flight++;
         build_reads--;
+      end
+
+      // One more pulse, after the release of tile sh_extra_tile
+      if (extra_on == cycle + 1) begin
+        attr_release <= 1'b1;
       end
 
       // Tile done once both the last word and the release are seen
@@ -922,6 +957,12 @@ module saumur_vbr_tb;
           pix_ready <= 1'b0;
         end
       end
+      else if (extra_on >= 0 && extra_on + sh_extra_hold >= cycle + 1 && sh_word == 0) begin
+        // Word 0 is taken only after the extra pulse, and sh_extra_hold
+        // cycles later, because a pulse from the first transfer on is the
+        // tile's own release.
+        pix_ready <= 1'b0;
+      end
       else begin
         pix_ready <= chance(sh_ready_percent);
       end
@@ -961,6 +1002,7 @@ module saumur_vbr_tb;
       attr_addr    <= 8'h11;
       attr_release <= 1'b1;
       rd_pending[(int'(cycle % 8) + 5) % 8] = 1'b1;
+      rd_tile[(int'(cycle % 8) + 5) % 8]    = sh_tile;
       rd_expect[(int'(cycle % 8) + 5) % 8]  = '0;
       reads_in_flight++;
     end
@@ -2815,6 +2857,150 @@ module saumur_vbr_tb;
     finish_counts("collide");
     $display("check collide: attr_release before, with and after pix_last, %0d pixel words, %0d requests, %0d attribute reads checked",
              pix_checks, req_checks, attr_checks);
+
+    collide_extra_release();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Extra release pulse between two tiles
+  // --------------------------------------------------------------------------
+  // Each tile is one run of 2048 pixels. Its number and its two request
+  // addresses are those of ordinal 0 in workload tiles 0 to 2, so every
+  // pixel word is zero and the requests are the model's.
+  task automatic release_case(input int count);
+    logic [19:0] number  [3];
+    logic [34:0] address [3][2];
+    for (int source = 0; source < 3; source++) begin
+      number[source]     = beat_mem[tile_beat_base[source]][19:0];
+      address[source][0] = req_mem[tile_req_base[source]];
+      address[source][1] = req_mem[tile_req_base[source] + 1];
+      if (beat_mem[tile_beat_base[source]][31:20] == 0 || pix_mem[256 * source][7:0] != 8'h00) begin
+        fail($sformatf("bench: workload tile %0d does not begin with the run of its ordinal 0", source));
+      end
+    end
+    if (address[0][0] == address[1][0] || address[1][0] == address[2][0] || address[0][0] == address[2][0]) begin
+      fail("bench: workload tiles 0 to 2 share the record of ordinal 0");
+    end
+
+    tiles = count;
+    for (int tile = 0; tile < tiles; tile++) begin
+      beat_mem[tile] = {4'h1, 224'd0, 12'd2048, number[tile % 3]};
+      for (int word = 0; word < 256; word++) begin
+        pix_mem[256 * tile + word] = '0;
+      end
+      req_mem[2 * tile]     = address[tile % 3][0];
+      req_mem[2 * tile + 1] = address[tile % 3][1];
+      tile_beats[tile]   = 1;
+      tile_records[tile] = 1;
+      tile_errors[tile]  = 0;
+      tile_runs[tile]    = 1;
+      tile_pixels[tile]  = 2048;
+      tile_lane0[tile]   = 1;
+      tile_lane1[tile]   = 0;
+      tile_exact[tile]   = 0;
+      tile_beat_base[tile + 1] = tile + 1;
+      tile_req_base[tile + 1]  = 2 * (tile + 1);
+    end
+    case_errors = 0;
+  endtask
+
+  task automatic release_wait_last(input int tile, input string what);
+    longint start = cycle;
+    while (!(sh_tile == tile && sh_last_taken)) begin
+      @(negedge clk);
+      if (cycle - start > 5000) begin
+        fail($sformatf("bench: %s: tile %0d not at its pix_last", what, tile));
+      end
+    end
+  endtask
+
+  // Groups of three tiles: the first is held after pix_last while the
+  // second completes, and one more pulse follows the first's release R by
+  // 1 to 8 cycles, or by 9 cycles in the last group with the second's
+  // word 0 waiting on the port. The second is released in the cycle after
+  // its pix_last with a read, and the third is held and read after its
+  // pix_last.
+  task automatic collide_extra_release();
+    localparam int GROUPS = 9;
+    string  what;
+    int     held;
+    int     next;
+    int     third;
+    int     reads_mark;
+    longint start;
+    longint extra;
+    counts_start();
+    start_case("workload", 0);
+    release_case(3 * GROUPS);
+    sh_release_now    = 1'b1;
+    sh_release_delay  = 0;
+    sh_read_releasing = 1'b1;
+
+    for (int group = 0; group < GROUPS; group++) begin
+      held  = 3 * group;
+      next  = held + 1;
+      third = held + 2;
+      what  = $sformatf("extra pulse at R + %0d after the release R of tile %0d", group + 1, held);
+      @(negedge clk);
+      sh_hold_release = 1'b1;
+      sh_extra_tile   = held;
+      sh_extra_gap    = group + 1;
+      sh_extra_hold   = group == GROUPS - 1 ? 2 : 0;
+      ts_stop         = third + 1;
+
+      // Held after pix_last until the next tile is complete
+      release_wait_last(held, what);
+      start = cycle;
+      while (ret_count[next] < 2) begin
+        @(negedge clk);
+        if (cycle - start > 2000) begin
+          fail($sformatf("bench: %s: tile %0d has %0d returns", what, next, ret_count[next]));
+        end
+      end
+      clk_wait(16);
+      sh_hold_release = 1'b0;
+      wait_tiles(next + 1, 2000);
+
+      // The third tile read after its pix_last
+      @(negedge clk);
+      sh_hold_release = 1'b1;
+      release_wait_last(third, what);
+      reads_mark = sh_reads[third];
+      clk_wait(16);
+      sh_hold_release = 1'b0;
+      wait_tiles(third + 1, 2000);
+
+      // The next tile must have been complete at R, so that it starts at once
+      extra = release_on[held] + group + 1;
+      if (pix_offered[next] - release_on[held] > 10) begin
+        fail($sformatf("bench: %s: word 0 of tile %0d offered at R + %0d", what, next,
+                       pix_offered[next] - release_on[held]));
+      end
+      if (extra >= pix_first[next] || pix_offered[next] < 0 || (sh_extra_hold > 0 && extra <= pix_offered[next])) begin
+        fail($sformatf("bench: %s: the pulse in cycle %0d, tile %0d offered in %0d and taken in %0d", what, extra,
+                       next, pix_offered[next], pix_first[next]));
+      end
+      if (release_on[next] != pix_last_at[next] + 1 || sh_reads[third] - reads_mark < 8) begin
+        fail($sformatf("bench: %s: tile %0d released %0d cycles after pix_last, %0d reads of tile %0d held",
+                       what, next, release_on[next] - pix_last_at[next], sh_reads[third] - reads_mark, third));
+      end
+      if (pix_first[third] <= release_on[next]) begin
+        fail($sformatf("%s: tile %0d streamed from cycle %0d, tile %0d released in cycle %0d", what, third,
+                       pix_first[third], next, release_on[next]));
+      end
+      $display("check collide: %s ignored, tile %0d offered at R + %0d and taken at R + %0d, its word read in the cycle of its own pulse",
+               what, next, pix_offered[next] - release_on[held], pix_first[next] - release_on[held]);
+    end
+
+    sh_hold_release   = 1'b0;
+    sh_read_releasing = 1'b0;
+    sh_extra_tile     = -1;
+    sh_extra_hold     = 0;
+    wait_idle("extra release pulses");
+    apb_expect(ERRORS, 32'h0, "after the extra release pulses");
+    finish_counts("extra release pulses");
+    $display("check collide: %0d extra attr_release pulses ignored in %0d tiles, %0d pixel words, %0d requests, %0d attribute reads checked in all",
+             GROUPS, tiles, pix_checks, req_checks, attr_checks);
   endtask
 
   // ==========================================================================
