@@ -196,7 +196,8 @@ attempt. The router's violations in the first attempt went 300, 116,
 bdca6dc withdrew the rule. Run ``bistpin5`` is ``make eco-layout`` at
 bdca6dc (the script of ba8950b) from the start, in release 1.3's clone;
 its second attempt ended as bistpin2's had (399 markers in the box, 15 on
-routed nets), and it was still running when this record was written.
+routed nets). Its machine was replaced before it ended, and its result
+was lost with release 1.3's database.
 
 3  Sign-off run eco1 on bistpin1
 ================================
@@ -283,19 +284,14 @@ simulation (8 chains of 1,489 and 1,490 flops, 75 spare flops off them),
 the four-state reset simulation of the patched RTL, the power ratios and
 the SLVT share each printed PASS.
 
-5  Open
-=======
+5  Outcome
+==========
 
-- No layout of the ECO is free of routing markers yet (section 2), so
-  the ECO level is not signed off and release 1.4 is not made. Its rows
-  stand in ``signoff/pending``. The route attempts converge slowly,
-  because the router does not report corner spacing against held special
-  wires and every net routed again meets new held corners.
-- The hand-off views of the ECO are not committed; ``views/base/`` holds
-  release 1.3's, which stay the hand-off.
-- ``make signoff`` builds and signs off both levels; it has not been run
-  whole from a clean checkout with the ECO level. Its base half ran as
-  ``make signoff-base THREADS=8`` at commit d6a5ca1 in release 1.3's
-  clone (run ``full12``: SIGNOFF PASS, 29 checks, every figure equal to
-  full11's, own checks passed).
-- ``signoff run signoff/saumur_vbr_eco.toml --release`` has not been run.
+The metal-only change was not made clean. Release 1.4 is instead a new
+layout of the changed sources (run ``route11``, ``runs/route11.rst``), in
+which the pin start is part of the RTL, together with the release
+counting fix of ``u_shade`` and the timed ``test_bist_en``. The ECO's
+patch, scripts and sign-off configuration stay in ``eco/``, outside the
+build and CI. They run at commit 24bd822, whose ``rtl/`` is release 1.3's
+and whose ``Makefile`` includes ``eco/eco.mk``, on release 1.3's routed
+database (``make flow`` at that commit).
