@@ -65,7 +65,14 @@ utl::report [format "eco: %d flavour changes; %d clock pins over %d ps at TT, %d
     $eco_vt::swaps [llength $clock_left] $tt_clock_limit [llength $clock_over] $worst_setup $worst_hold $setup_left $hold_left]
 
 # With nothing left that needs a new cell, the routing stands as it is.
-if {![llength $clock_over] && $worst_setup >= $::env(ECO_SETUP_FLOOR) && $worst_hold >= $::env(ECO_HOLD_FLOOR)} {
+# A slew, capacitance or fanout miss needs repair_design even where timing
+# is met: run route11's scan enable reached 106 flop pins at up to 392 ps
+# after detailed routing, against the 320 ps limit.
+set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                             + [sta::max_fanout_violation_count]}]
+utl::report "eco: $electrical_misses slew, capacitance and fanout misses"
+if {![llength $clock_over] && !$electrical_misses && $worst_setup >= $::env(ECO_SETUP_FLOOR) \
+        && $worst_hold >= $::env(ECO_HOLD_FLOOR)} {
     utl::report "eco: flavour changes only, no cell moved or added, the routing is kept"
     orfs_write_db $::env(RESULTS_DIR)/5_route.odb
     orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
@@ -131,6 +138,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # ----------------------------------------------------------------------------
 # Nets to route again
