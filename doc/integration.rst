@@ -105,34 +105,32 @@ mode ``test_bist_en`` is held in the same way.
 
 The Liberty models of section 7 describe the block from its pins, with the
 clock insertion delay included. The figures below were read from the
-committed models in ``views/base/`` (commit c53c568, the routed database
-of run route10 after its ECO, release 1.3) by ``scripts/model_figures.py``:
-the
-worst setup and hold constraint of each port group over its pins and both
-edges, and clock-to-output at the 5.76 fF column, in func mode. The models
-carry no derate, so the chip's own derates apply to them. A negative setup
-time means that data may arrive after the clock edge at the pin.
+committed models in ``views/`` (commit 610960a, the routed database of run
+route11 after its ECO stage, release 1.4) by ``scripts/model_figures.py``:
+the worst setup and hold constraint of each port group over its pins and
+both edges, and clock-to-output at the 5.76 fF column, in func mode. The
+models carry no derate, so the chip's own derates apply to them. A
+negative setup time means that data may arrive after the clock edge at the
+pin. Release 1.3's models carried no arc for ``test_bist_en``.
 
-Release 1.3's models carry no arc for ``test_bist_en``, which was then a
-constant in the func constraints.
-
-==========================  ==================  ==================
-Figure                      Slow (0.63 V)       Fast (0.77 V)
-==========================  ==================  ==================
-``clk`` insertion delay     273 to 414 ps       178 to 281 ps
-``pclk`` insertion delay    52 to 64 ps         34 to 42 ps
-``run_`` setup, hold        29 ps, 196 ps       -19 ps, 151 ps
-``ret_`` setup, hold        27 ps, 216 ps       13 ps, 154 ps
-``req_`` setup, hold        78 ps, 189 ps       -8 ps, 146 ps
-``attr_`` setup, hold       -108 ps, 193 ps     -103 ps, 147 ps
-``pix_`` setup, hold        -1 ps, 179 ps       -27 ps, 140 ps
-``apb_`` setup, hold        198 ps, -3 ps       86 ps, 10 ps
-``run_`` clock to output    478 to 484 ps       298 to 299 ps
-``req_`` clock to output    459 to 532 ps       286 to 316 ps
-``attr_`` clock to output   440 to 496 ps       270 to 307 ps
-``pix_`` clock to output    448 to 551 ps       279 to 322 ps
-``apb_`` clock to output    170 to 212 ps       95 to 115 ps
-==========================  ==================  ==================
+==============================  ==================  ==================
+Figure                          Slow (0.63 V)       Fast (0.77 V)
+==============================  ==================  ==================
+``clk`` insertion delay         276 to 398 ps       174 to 263 ps
+``pclk`` insertion delay        52 to 65 ps         34 to 42 ps
+``run_`` setup, hold            55 ps, 189 ps       -23 ps, 148 ps
+``ret_`` setup, hold            53 ps, 207 ps       8 ps, 152 ps
+``req_`` setup, hold            76 ps, 175 ps       -18 ps, 143 ps
+``attr_`` setup, hold           -117 ps, 209 ps     -108 ps, 155 ps
+``pix_`` setup, hold            11 ps, 180 ps       -31 ps, 142 ps
+``apb_`` setup, hold            198 ps, -4 ps       85 ps, 10 ps
+``test_bist_en`` setup, hold    -126 ps, 182 ps     -117 ps, 144 ps
+``run_`` clock to output        516 to 528 ps       318 to 319 ps
+``req_`` clock to output        465 to 522 ps       292 to 317 ps
+``attr_`` clock to output       445 to 495 ps       272 to 311 ps
+``pix_`` clock to output        450 to 550 ps       281 to 329 ps
+``apb_`` clock to output        176 to 214 ps       99 to 117 ps
+==============================  ==================  ==================
 
 5  Test
 =======
@@ -144,7 +142,7 @@ The scan pins work as the datasheet, section 8.2 gives, and the eight
 chains shift at 10 ns. ``test_mode`` and ``test_scan_en`` are held high for
 the whole shift. The chains include the ``pclk`` registers, and they invert
 because every scan flip-flop has only an inverted output, so the test
-patterns must expect each chain's inversion. In runs route8, route9 and route10 each chain
+patterns must expect each chain's inversion. In runs route8 to route11 each chain
 holds 1489 or 1490 flip-flops, with 11 lockup latches in all where a chain
 passes from one clock branch to the next.
 
@@ -154,7 +152,7 @@ the two clocks.
 
 Each scan port is timed against the clock of the register at its end of
 the chain, as below, from the same reference register as the interface
-budgets. In runs route8, route9 and route10 chain 7 ends in the APB
+budgets. In runs route8 to route11 chain 7 ends in the APB
 registers, so ``test_scan_out[7]`` is timed against ``pclk``, and every
 other scan port against ``clk``. Because both clocks share the tester's
 edges in shift, the tester timing is the same for all. The tester drives ``test_scan_in`` from

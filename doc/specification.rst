@@ -298,22 +298,22 @@ measured on a layout names the run that made it (``runs/``).
 The die is sized from the synthesized netlist at a utilization of 54% and
 an aspect of 3:2, and has been fixed since the RTL freeze.
 ``flow/floorplan.py`` measures the areas below after the flow has removed
-logic without loads. The figures are those of the plan of run ``route10``.
+logic without loads. The figures are those of the plan of run ``route11``.
 
 ===============  ==========  ===========================================================
 Item             Area (um2)  Measured as
 ===============  ==========  ===========================================================
-standard cells   11,117.4    flip-flops as their scan twins (11,916), synthesis buffers
+standard cells   11,121.6    flip-flops as their scan twins (11,918), synthesis buffers
                              at 60%, one BUFx2 for each port but the two clocks
 taps, endcaps    171.9       two endcaps per row and one tap per 36 um of row
 macros           13,246.8    4 x 33.25 x 46.80 plus 10 x 16.72 x 42.00
-sum              24,536.1
+sum              24,540.3
 ===============  ==========  ===========================================================
 
-At 54% the sum needs 24,536.1 / 0.54 = 45,437.2 um2 of core. The core sits
+At 54% the sum needs 24,540.3 / 0.54 = 45,445.0 um2 of core. The core sits
 2.16 um inside the die on every side and the die is exactly 3:2, so the die
-height ``h`` solves (1.5 h - 4.32) (h - 4.32) = 45,437.2, which gives
-177.65 um. The core height is then rounded to a whole number of 0.27 um
+height ``h`` solves (1.5 h - 4.32) (h - 4.32) = 45,445.0, which gives
+177.66 um. The core height is then rounded to a whole number of 0.27 um
 rows of the form 8k + 6. With that count a run buffer on the 2.16 um macro
 grid ends 0.18 um under the north core edge. Of the nearby counts, 638 rows
 (44,882 um2) come nearest the target, ahead of 646 (46,010 um2) and 630
@@ -327,10 +327,10 @@ die height     172.26 + 2 x 2.16 um             176.58 um
 die width      1.5 x 176.58 um                  264.87 um
 core width     264.87 - 2 x 2.16 um             260.55 um
 core area      260.55 x 172.26 um               44,882.3 um2
-utilization    24,536.1 / 44,882.3              54.67%
+utilization    24,540.3 / 44,882.3              54.68%
 =============  ===============================  ============
 
-Run ``route10`` measured 54.88% at global placement, the spare cells of
+Run ``route11`` measured 54.91% at global placement, the spare cells of
 section 11.6 included (``scripts/check_floorplan.py``), and sign-off run
 ``full11`` measured 56.88% (cells, taps and macros over
 the core) after routing.
@@ -369,7 +369,7 @@ placed.
 
 A macro is either flush with a core edge or at least 10 um from it, so that
 no sliver of rows is left along an edge. The 14 macros are listed below as
-the flow places them (``floorplan_plan.tcl`` of run ``route10``). Positions
+the flow places them (``floorplan_plan.tcl`` of run ``route11``). Positions
 are lower-left corners in die coordinates.
 
 ==========================  ===============  =============  ========  ========  ======
@@ -412,7 +412,7 @@ bit order from west to east on the north and south edges and from south to
 north on the west edge. North and south pins are on M5 and west pins on M4,
 each 0.024 x 0.240 um on a routing track of 0.048 um pitch. The data bits
 of ``ret_data`` and ``attr_data`` stand over the bank column that stores
-them. The spans are those of the plan of run ``route10``.
+them. The spans are those of the plan of run ``route11``.
 
 =====  ==================================  ====  ===================  ===========================
 Edge   Ports                               Pins  Span (um)            Beside
@@ -451,27 +451,27 @@ BUFx8 to BUFx16f (``flow/config.mk``). The registers of a gated branch
 carry their gate's insertion, and the root branch carries delay buffers
 that bring its registers to the same arrival. The registers by clock
 branch are listed below with their latency at SS after the tree step of run
-``route10``, once the tree is repaired and the cells are placed again
+``route11``, once the tree is repaired and the cells are placed again
 (wires estimated from placement).
 
 =============  =========  =========  ========  ========
 Branch         Registers  Mean (ps)  Min (ps)  Max (ps)
 =============  =========  =========  ========  ========
-``clk`` root   1,191      408.5      364.5     445.9
-``u_ingest``   775        401.0      388.5     435.1
-``u_base``     757        427.3      386.7     436.6
-``u_ordinal``  3,149      381.3      366.7     395.4
-``u_lane0``    1,270      386.5      370.3     429.3
-``u_lane1``    1,014      395.5      384.2     405.7
-``u_expand``   456        431.6      427.3     442.7
-``u_gather``   2,596      387.7      358.6     408.1
-``u_shade``    214        414.3      404.3     421.2
-``u_regs``     376        437.8      433.6     446.1
-``u_bist``     36         442.3      441.8     442.9
-``pclk``       93         112.1      111.1     114.3
+``clk`` root   1,193      411.0      358.8     436.0
+``u_ingest``   775        377.4      356.2     399.4
+``u_base``     757        407.5      401.1     413.3
+``u_ordinal``  3,149      387.4      354.3     406.5
+``u_lane0``    1,270      386.8      359.5     418.1
+``u_lane1``    1,014      397.9      383.8     410.0
+``u_expand``   456        403.4      395.4     411.7
+``u_gather``   2,596      405.8      374.4     430.9
+``u_shade``    214        398.5      392.8     402.5
+``u_regs``     376        393.0      389.3     400.0
+``u_bist``     36         415.4      414.9     415.9
+``pclk``       93         116.8      115.8     118.2
 =============  =========  =========  ========  ========
 
-The 11,927 registers are the 11,916 scan flip-flops and the 11 lockup
+The 11,929 registers are the 11,918 scan flip-flops and the 11 lockup
 latches of section 11.4.
 
 The 14 SRAM clock pins are taken off their nets before the tree is built
@@ -633,15 +633,15 @@ a time. The mean drop over all pins was 6.4 mV on VDD.
 The flow replaces every flip-flop by its scan twin after the floorplan
 (DFFHQNx1 to x3 by SDFHx1 to x3) and stitches eight chains after global
 placement (``flow/scan.tcl``). The chains are listed below for run
-``route10``.
+``route11``.
 
 =======================  ===============================================================
 Figure                   Value
 =======================  ===============================================================
-flip-flops               11,916 scan flip-flops of both clocks
+flip-flops               11,918 scan flip-flops of both clocks
 chains                   8, from ``test_scan_in[k]`` to ``test_scan_out[k]``
-length                   11,916 / 8 = 1,489.5, so four chains of 1,489 flip-flops and
-                         four of 1,490
+length                   11,918 / 8 = 1,489.75, so two chains of 1,489 flip-flops and
+                         six of 1,490
 lockup latches           11 (DLLx1), one where a chain passes from one clock branch to
                          the next
 scan input               a BUFx2 at each ``test_scan_in`` pin
@@ -658,7 +658,7 @@ serpentine over 16 horizontal bands of the core, each 172.26 / 16 = 10.77
 um high, from the south band up, west to east in the first band and back in
 the next. The whole order is then cut into eight equal chains. Twelve
 branches in one order have eleven borders, and no cut fell on one, so run
-``route10`` has eleven lockup latches. A synchronizer's first stage is moved
+``route11`` has eleven lockup latches. A synchronizer's first stage is moved
 off the end of its chain, so that the scan output never becomes a second
 load of it.
 
@@ -670,7 +670,7 @@ output. In shift mode ``test_mode`` opens every gate, both clocks run at 10
 ns, the tester drives ``test_scan_in`` up to 4 ns after the clock edge and
 strobes ``test_scan_out`` 4 ns ahead of the next one. The routed netlist
 shifted through all eight chains in the own checks of sign-off run
-``full11`` (``make own-checks``).
+``full14`` (``make own-checks``).
 
 The spare flip-flops of section 11.6 are placed after the chains are
 stitched and stay off them. They are not counted in the chain lengths or
@@ -689,15 +689,15 @@ are listed below, with the commit of the flow that made each.
 Netlist                               ``BASE_DEPTH``  Commit   Cells             Run
 ====================================  ==============  =======  ================  ===========
 synthesized                           48              748625a  84,633            ``synth48``
-synthesized                           32              2a9c449  81,020            ``route10``
-routed, without taps, fill or macros  32              2a9c449  84,627            ``full11``
-spare cells, in the routed netlist    32              2a9c449  975               ``route10``
+synthesized                           32              0beb06a  81,063            ``route11``
+routed, without taps, fill or macros  32              b7c0e5e  84,163            ``route11``
+spare cells, in the routed netlist    32              0beb06a  1,001             ``route11``
 ====================================  ==============  =======  ================  ===========
 
 A synthesized count takes each macro as a cell, as ``scripts/cell_count.py``
 does. ``BASE_DEPTH`` is 32, the bottom of its range, because it comes
 nearest the plan. At 48 ``u_base`` alone held 11,940 cells (run
-``synth48``), against 8,482 at 32, or about 216 cells for each entry. The
+``synth48``), against 8,493 at 32, or about 215 cells for each entry. The
 flow keeps state encodings and table lookups as written. Layout adds the
 clock tree, the repair buffers and the spare cells of section 11.6. The
 hold repair after the tree keeps a margin of 10 ps instead of 25, and the
@@ -706,7 +706,7 @@ paths between clock branches moves by a few picoseconds from the estimated
 wires to the routed ones.
 
 The cells of each unit are listed below, counted by
-``scripts/cell_count.py`` from the synthesized netlist of run ``route10``
+``scripts/cell_count.py`` from the synthesized netlist of run ``route11``
 (``build/flow/results/asap7/saumur_vbr/base/1_2_yosys.v``). A cell counts
 for the unit whose instance name begins its path (``u_gather/``).
 
@@ -715,38 +715,38 @@ Unit              Cells   Share  Flip-flops  Gates  Buffers and  XOR, XNOR  Macr
                                                     inverters    and MAJ
 ================  ======  =====  ==========  =====  ===========  =========  ======  ======
 ``u_gather``      18,534  22.9%  3,030       1      2,743        1,225      8       11,527
-``u_ordinal``     18,126  22.4%  3,155       1      1,879        5,316      0       7,775
+``u_ordinal``     18,076  22.3%  3,155       1      1,878        5,319      0       7,723
 ``u_lane0``       9,406   11.6%  1,279       1      1,439        1,600      1       5,086
 ``u_lane1``       9,406   11.6%  1,279       1      1,439        1,600      1       5,086
-``u_base``        8,482   10.5%  757         1      1,548        1,174      0       5,002
-``u_ingest``      7,236   8.9%   1,059       1      1,581        145        2       4,448
+``u_base``        8,493   10.5%  757         1      1,548        1,174      0       5,013
+``u_ingest``      7,295   9.0%   1,059       1      1,542        128        2       4,563
 ``u_expand``      3,535   4.4%   464         1      543          33         2       2,492
 ``u_regs``        3,019   3.7%   485         1      881          0          0       1,652
-``u_shade``       2,976   3.7%   624         1      729          2          0       1,620
-``u_bist``        286     0.4%   39          1      67           2          0       177
+``u_shade``       2,984   3.7%   626         1      729          2          0       1,626
+``u_bist``        295     0.4%   39          1      67           1          0       187
 ``u_reset_sync``  4       0.0%   2           0      2            0          0       0
-top level         10      0.0%   0           0      9            0          0       1
-total             81,020  100%   12,173      10     12,860       11,097     14      44,866
+top level         16      0.0%   0           0      11           0          0       5
+total             81,063  100%   12,175      10     12,822       11,082     14      44,960
 ================  ======  =====  ==========  =====  ===========  =========  ======  ======
 
 The counts give the cause of the excess over the plan.
 
-* Register arrays. The 12,173 flip-flops are 15.0% of the cells. ASAP7 has
+* Register arrays. The 12,175 flip-flops are 15.0% of the cells. ASAP7 has
   no flip-flop with an enable, so every register that holds its value adds
   a multiplexer, which counts under other logic. The largest arrays are the
   dictionary of ``u_ordinal`` (128 entries of 20 bits, 2,560 of its 3,155
   flip-flops), the record queue, tags and address operands of ``u_gather``
   (3,030) and the base table of ``u_base`` (32 entries of 20 bits, 640 of
   757).
-* Comparators and wide datapaths. The 11,097 XOR, XNOR and majority cells
-  are 13.7%. ``u_ordinal`` holds 5,316 of them, close to the 256 x 20 =
+* Comparators and wide datapaths. The 11,082 XOR, XNOR and majority cells
+  are 13.7%. ``u_ordinal`` holds 5,319 of them, close to the 256 x 20 =
   5,120 bit compares of two lookups a cycle against 128 entries. Each lane
   holds 1,600 for the reciprocal multiply and the multiply back, ``u_base``
   1,174 for 2 x 32 comparisons of 20 bits, and ``u_gather`` 1,225 for the
   arithmetic of the 35-bit record address.
 * Two lanes. Resolving two runs a cycle doubles ``vbr_lane``, which makes
   18,812 cells, 23.2%.
-* Buffers. Synthesis puts 12,860 buffers and inverters (15.9%) on its
+* Buffers. Synthesis puts 12,822 buffers and inverters (15.8%) on its
   high-fanout nets, such as the return valid that loads 256 data bits. The
   placer removes them and adds back about 60% of their area, the share that
   ``flow/floorplan.py`` counts.
@@ -798,14 +798,14 @@ The count and pitch follow from the row area. The 14 macros take
 13,246.8 um2 of the 44,882 um2 core, and their 2.16 um halos and the
 rows' ends 3,279.6 um2 more, which leaves 28,355.9 um2 of rows. The row
 area is the sum of the 2,208 row boxes of the placed database of run
-``route10`` (``3_3_place_gp.odb``), read by an odb query. A pitch of 20 um
+``route11`` (``3_3_place_gp.odb``), read by an odb query. A pitch of 20 um
 gives 28,355.9 / 400 = 71 groups. Of the grid's 13 x 9 points, 10 um in
-from the core's corner, 71 fall on free rows and 46 inside a macro or its
-halo in run ``route10``. Four more groups stand 10 um from the centre of
+from the core's corner, 73 fall on free rows and 44 inside a macro or its
+halo in run ``route11``. Four more groups stand 10 um from the centre of
 ``u_bist``'s cells on each diagonal, enough for a late change of the BIST
 start's idle term (about 11 inputs and 20 gates). The block of run
-``route10`` then holds 75 groups, 975 cells and 96.2 um2, which is 0.21%
-of the core and adds 0.21 points of utilization.
+``route11`` then holds 77 groups, 1,001 cells and 98.8 um2, which is 0.22%
+of the core and adds 0.22 points of utilization.
 The floorplan check (``scripts/check_floorplan.py``) requires at least 70
 groups, one or more in each sixth of the core (three columns by two rows),
 four within 20 um of ``u_bist``'s centre, the mix above in every group,

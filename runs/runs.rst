@@ -165,6 +165,18 @@ bistpin3   ba8950b  metal ECO     +21.17    none        +9.24     none      1   
 bistpin4   70a9b82  metal ECO     none      none        none      none      none   none        n/a         spacing rule in the scratch
                                                                                                            session; stopped at 77 router
                                                                                                            violations
+route11    0beb06a  clock tree    +22.76    0           >= 0      none      none   none        n/a         new RTL and constraints, empty
+                                                                                                           build; 32 delay cells
+route11    0beb06a  global route  +20.04    0           +7.02     0         none   none        n/a         hold repair stopped short of
+                                                                                                           its 15 ps margin (RSZ-0064)
+route11    0beb06a  detail route  +5.74     0           +3.18     0         0      84,158      12,081.7    base run, 10 threads
+route11    0beb06a  ECO rounds    +12.81    0           +7.87     none      0      84,158      12,081.7    16 flavour changes, routing
+                                                                                                           kept; 106 scan enable pins
+                                                                                                           over the slew limit left
+full13     0875091  sign-off      none      none        none      none      none   none        none        stopped after electrical
+                                                                                                           failed on the scan enable slew
+route11    b7c0e5e  ECO rounds    +11.81    0           +9.43     none      0      84,163      12,083.2    ECO stage again: slew repair,
+                                                                                                           5 cells, 10 nets routed again
 =========  =======  ============  ========  ==========  ========  ========  =====  ==========  ==========  =============================
 
 Area is the standard-cell area, that is the cells of the Cells column
@@ -208,5 +220,7 @@ and the ECO's DRT-1231 stops) and ``route9.rst`` (where routing took the
 hold, the spare cells, the hold margin at global route, and sign-off run
 ``full10``) and ``route10.rst`` (release 1.3 from an empty build folder,
 sign-off run ``full11``, and the probe of route8's DRT-1231 stop) and
-``bistpin1.rst`` (the BIST pin ECO of release 1.4: its layouts, the route
-attempts and sign-off run ``eco1``).
+``bistpin1.rst`` (the BIST pin ECO tried first for release 1.4: its
+layouts, the route attempts and sign-off run ``eco1``) and ``route11.rst``
+(release 1.4 as a new layout, the scan enable slew that the ECO stage
+kept, and the sign-off runs ``full13`` and ``full14``).

@@ -11,7 +11,7 @@
 import re
 import sys
 
-GROUPS = ["run_", "ret_", "req_", "attr_", "pix_", "apb_"]
+GROUPS = ["run_", "ret_", "req_", "attr_", "pix_", "apb_", "test_bist_en"]
 LOAD = 5.76
 
 
@@ -88,7 +88,7 @@ def main():
     order = [k for k in slow if "insertion" in k] + [k for k in slow if "setup" in k] + \
             [k for k in slow if "output" in k]
     for key in order:
-        print(f"{key:<28}{slow[key]:<20}{fast[key]}")
+        print(f"{key:<32}{slow[key]:<20}{fast[key]}")
 
 
 main()
