@@ -129,3 +129,78 @@ parasitics, found no miss and kept the routing::
 
 The stage took 89 minutes. Its final report read setup +11.81 ps at SS
 and hold +9.43 ps at FF, with 84,163 standard cells (12,083.2 um2).
+
+5  Sign-off run full14
+======================
+
+Run ``full14`` is ``make signoff THREADS=14`` in route11's clone at commit
+610960a, which adds the hand-off views of the repaired layout (``make
+handoff`` in the same clone) to b7c0e5e. It kept the base run, the ECO
+stage and the views by their stamps, ran from 16:49 to 17:22 UTC, and
+judged the routed GDS whole::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  equiv        6 of 6 items passed, 235 s
+    PASS  electrical   19 of 19 items passed, 534 s
+    PASS  slack        54 of 54 items passed, 549 s
+    PASS  lvs          7 of 7 items passed, 690 s
+    PASS  rtl          6 of 6 items passed, 842 s
+    PASS  gatesim      24 of 24 items passed, 1309 s
+    PASS  drc          3 of 3 items passed, 1695 s
+    PASS  clocks       24 of 24 items passed, 1716 s
+    PASS  ir           2 of 2 items passed, 1878 s
+    PASS  routing      6 of 6 items passed, 1965 s
+    SIGNOFF PASS saumur_vbr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The figures against release 1.3's sign-off run are listed below.
+
+==================================  ================  ================
+Figure                              full11 (route10)  full14 (route11)
+==================================  ================  ================
+setup at SS, func and bist          +20.98 ps         +11.81 ps
+setup at TT                         +112.87 ps        +118.24 ps
+setup at SS, shift                  +482 ps           +480.85 ps
+hold at FF, all three modes         +9.37 ps          +9.43 ps
+hold at SS                          +33.36 ps         +29.27 ps
+hold at TT                          +20.11 ps         +18.43 ps
+clock pin slew at TT                43.8 ps           34.5 ps
+clock skew                          106.6 ps          92.2 ps
+port skew (limit 45.45 ps)          33.9 ps           37.4 ps
+IR drop, VDD and VSS                2.27%, 1.82%      2.27%, 1.81%
+power at full load                  159.8 mW          159.9 mW
+standard cells                      84,627            84,163
+standard-cell area                  12,113.4 um2      12,083.2 um2
+utilization after routing           56.88%            56.82%
+wire length                         618,397 um        619,249 um
+DRC stock markers, rules            84,349, 18        85,400, 17
+==================================  ================  ================
+
+Setup at SS, +11.81 ps on ``u_gather/ret_tag_q[0]`` to
+``u_gather/u_bank3/u_ram``, meets the +10 ps target, with 8.8 ps less
+margin than route10's. Hold at FF, +9.43 ps on
+``u_gather/ret_data_q[200]`` into ``u_gather/u_bank7/u_ram/wd_in[8]``,
+meets the +6 ps target. The ECO's own reading of the same database,
++11.81 ps and +9.43 ps, equals sign-off's.
+
+6  Own checks
+=============
+
+The own checks ran beside ``full14`` on the same database (``make
+own-checks``): the scan shift simulation (8 chains of 1,489 and 1,490
+flops, 11 lockup latches, 77 spare flops off the chains), the four-state
+reset simulation, the SLVT share (16.06%, 13,516 of 84,163 cells), the
+power ratios (not finished when this record was written) and the BIST pin timing::
+
+    setup  test_bist_en -> u_bist/pin_level$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)  slack +110.81 ps
+    hold   test_bist_en -> u_bist/pin_level$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)  slack +110.87 ps
+    PASS  test_bist_en: setup and hold paths timed
+    PASS  test_bist_en: setup and hold arcs present
+
+7  Not run
+==========
+
+- The release run of release 1.4.
+- ``make signoff`` from an empty build folder at the final commit: the
+  flow ran at 0beb06a and its ECO stage again at b7c0e5e in the same
+  clone, and ``full14`` kept both by their stamps.
+- ``make power-reports`` on this layout (``power.rst`` holds route10's).

@@ -25,17 +25,17 @@ saumur_vbr,bench_returns_per_kcycle,1000
 saumur_vbr,bench_runs_per_kcycle,2467
 saumur_vbr,bench_stall_tile_cycles,458
 saumur_vbr,bench_tile_cycles,287
-saumur_vbr,cell_area_um2,12113.4
+saumur_vbr,cell_area_um2,12083.2
 saumur_vbr,core_area_um2,44882.3
 saumur_vbr,die_area_um2,46770.7
 saumur_vbr,die_aspect,1.5
 saumur_vbr,excepted_endpoints,2986
-saumur_vbr,exceptions,22
-saumur_vbr,hold_slack_ns,0.009372
+saumur_vbr,exceptions,20
+saumur_vbr,hold_slack_ns,0.009431
 saumur_vbr,max_delays_ns,0.909
 saumur_vbr,period_ns,0.909
-saumur_vbr,power_mw,159.797
-saumur_vbr,setup_slack_ns,0.020983
-saumur_vbr,synth_cells,81006
-saumur_vbr,timed_endpoints,78172
-saumur_vbr,wire_length_um,618397
+saumur_vbr,power_mw,159.882
+saumur_vbr,setup_slack_ns,0.011813
+saumur_vbr,synth_cells,81049
+saumur_vbr,timed_endpoints,78186
+saumur_vbr,wire_length_um,619249

@@ -8,109 +8,102 @@ writes one ordinal per pixel into a pixel map, and gathers a 64-byte
 attribute record per ordinal from the attribute cache for the shader. It is
 one flat level, `saumur_vbr`, in ASAP7 at 1.1 GHz, with 14 SRAM macros.
 
-![Routed placement of run route10](doc/images/saumur_vbr_routed.png)
+![Routed placement of run route11](doc/images/saumur_vbr_routed.png)
 
-The picture is run `route10` after its ECO (sign-off run `full11`): macros
-in dark grey, cells coloured by unit (ingest orange, base light blue,
-ordinal green, lane 0 yellow, lane 1 red, expand pink, gather blue, shade
-purple, registers grey), and the 75 spare cell groups in black.
+The picture is run `route11` after its ECO stage (sign-off run `full14`):
+macros in dark grey, cells coloured by unit (ingest orange, base light
+blue, ordinal green, lane 0 yellow, lane 1 red, expand pink, gather blue,
+shade purple, registers grey), and the 77 spare cell groups in black.
 `doc/images/saumur_vbr_placed.png` is run `ci2` at global placement, and
 `doc/images/saumur_vbr_ir.png` is the static drop at full load from
-release run `release4` (VDD left, VSS right, white none, red the worst pin),
+sign-off run `full14` (VDD left, VSS right, white none, red the worst pin),
 drawn by `scripts/ir_picture.py` (`make ir-picture`).
 
-**Status: release 1.3 is signed off: one `make signoff` on a base run
-and ECO built from an empty build folder, and its release run `release4`
-(Releases, below). Release 1.4, the BIST pin start refused outside idle
-as a metal-only ECO of release 1.3's layout, is built and judged but not
-signed off: its layouts still carry corner-spacing markers between new
-wires and held ones (Closed and open, `runs/bistpin1.rst`).** Release 1.3 adds spare cells to the base
-layout, the interface datasheet (`doc/interface.rst`), a base flow that
-keeps more hold margin, and the physical plan's figures renewed from its
-own run. Run `route10` ran `make global-route` and then `make flow` in a
-clean clone of commit 2a9c449 with an empty build folder, 8 threads.
-The clone then took commits 9d633b7, d511165 and c53c568, which change
-the CI and hand-off targets and add this run's hand-off views, none of
-them an input of the flow. `make signoff THREADS=12` at c53c568 (sign-off run `full11`)
-kept the base run and the ECO by their content stamps and gave SIGNOFF
-PASS in all three modes (29 checks pass; frozen, antenna, levels, faults
-and record not applicable there). Setup at SS is +20.98 ps and hold at FF
-+9.37 ps in every mode, both above release 1.3's own targets of +10 ps
-and +6 ps (`runs/route10.rst`). The own checks on the same database
-(scan shift, four-state reset, power ratios and SLVT share) passed, and
-`make signoff` ended with status 0. The figures are in
-`runs/signoff.csv` and in the table below.
+**Status: release 1.4 is signed off: `make signoff THREADS=14` on run
+`route11` at commit 610960a (sign-off run `full14`) gave SIGNOFF PASS in
+all three modes (29 checks pass; frozen, antenna, levels, faults and record
+not applicable), and the own checks that had finished when this commit was made passed on the same database (the power ratios had not finished). Setup
+at SS is +11.81 ps and hold at FF +9.43 ps in every mode, above the
+targets of +10 ps and +6 ps that release 1.3 set for a chip's flat
+timing. The release run of release 1.4 has not been run (Releases,
+below).**
 
-Route10's base run equals run `route9` (`runs/route9.rst`): the same
-synthesized netlist byte for byte and the same metrics at every stage.
-Against release 1.2 it has 75 spare cell groups, placed after global
-placement (`flow/spares.tcl`, specification 11.6), and a hold margin of
-15 ps in the repair at global route, because routing took up to 27 ps of
-hold from route8's base run (short nets read at about twice their routed
-capacitance at global route, clock branches routed 2 to 14 ps away from
-their estimate). Its base run ended with hold +0.32 ps (route8 -13.38
-ps). The ECO now reads the constraints again on the extracted parasitics
-(commit ae72fc3), so that it times the ports from the reference
-registers that sign-off chooses. It repaired hold to 9 ps with 16 cells
-and 24 flavour changes and routed in its first attempt.
+Release 1.4 changes the RTL in three places, each with a bench test that
+fails on the RTL before it (`make bench-before-mend`):
 
-The RTL was frozen at commit ed4aada. After freeze an RTL change needs a
-reason from a report, a review or a failing test. Two changes followed.
-At commit 45a4300, for the failing reset sweep, `u_regs` keeps the reset
-view of an access's setup cycle in one more register and refuses the
-access on either view (`runs/route7.rst`, section 1). At commit 453bbdd,
-for the `rtl` check's report of 39 points left to random cycles, each
-lane writes its six-operand reciprocal sum as a carry-save tree, the same
-sum modulo 2^41 (`runs/route8.rst`, section 1). The outline is fixed in the
-flow (`flow/floorplan.py`) and held by `scripts/check_floorplan.py`.
+- a rising edge of `test_bist_en` starts BIST only while `ENABLE` is 0 and
+  the block is idle, and a refused edge clears the BIST results
+  (specification 9, interface datasheet 8.3, cases C26 and C27, review
+  rows R17 to R19). Release 1.3 started BIST on an edge in any state
+  outside a run, so a tile in flight was lost;
+- `u_shade` counts an `attr_release` pulse only from the cycle of the
+  tile's first pixel word transfer (datasheet 5.3, case C19, review row
+  R21). Release 1.3 took a pulse in the cycles between a tile's start and
+  its first pixel word as that tile's release, and every later tile then
+  ended at its `pix_last`;
+- `test_bist_en` is timed for setup and hold against `clk` with a 590 ps
+  input budget in the func and bist modes, in place of a constant, so
+  that the hand-off models carry its arcs (integration notes 4.2, review
+  row R22, `scripts/bist_pin_timing.py`).
+
+Release 1.4 is a new layout of these sources, run `route11`: `make flow`
+in a clean clone of commit 0beb06a with an empty build folder, 10 threads
+(`NUM_CORES` in `flow/config.mk`), and then the ECO stage again at commit
+b7c0e5e, which repairs slew, capacitance and fanout misses that the stage
+had kept (106 scan enable pins over the slew limit in sign-off run
+`full13`, `runs/route11.rst`). The metal-only ECO of release 1.3's
+layout that was tried first for the pin start did not route clean (run
+records `runs/bistpin1.rst`); its patch, scripts and sign-off
+configuration stay in `eco/`, outside the build and CI, and run at commit
+24bd822. The outline is fixed in the flow (`flow/floorplan.py`) and held
+by `scripts/check_floorplan.py`.
 
 | Figure | Value |
 |---|---|
 | Die | 264.87 x 176.58 um (3:2), 46,771 um2 |
-| Standard cells | 84,627 placed, 975 of them spare (run `route10`; taps, fill, decap and macros left out) |
+| Standard cells | 84,163 placed, 1,001 of them spare (run `route11`; taps, fill, decap and macros left out) |
 | Macros | 14, 13,247 um2 |
-| Utilization at global placement | 54.88% (run `route10`, spares included) |
-| Utilization after routing | 56.88% (cells, taps and macros over the core, `full11`) |
+| Utilization at global placement | 54.91% (run `route11`, spares included) |
+| Utilization after routing | 56.82% (cells, taps and macros over the core, `full14`) |
 
 ## Targets and results
 
-Each figure names the run that made it. `full11` is the sign-off run of
-`make signoff` on run `route10`, at commit c53c568; `full12`, `make
-signoff-base` on the same database at commit d6a5ca1, gave the same
-figures (only the RTL simulation time differs). The project's own
-checks on that database are listed as own scripts.
+Each figure names the run that made it. `full14` is the sign-off run of
+`make signoff` on run `route11` at commit 610960a. The project's
+own checks on that database are listed as own scripts.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | +20.98 ps, func and bist (+112.9 ps at TT) | full11 | met |
-| Setup margin of release 1.3 | >= +10 ps at SS | +20.98 ps | full11 | met |
-| Hold at FF | >= 0 | +9.37 ps func, bist and shift, over 8 ps of hold uncertainty and 5% derates | full11 | met |
-| Hold margin of release 1.3, for a chip's flat timing | >= +6 ps at FF | +9.37 ps at `u_gather/ret_data_q[2]` into `u_gather/u_bank4/u_ram/wd_in[2]` | full11 | met |
-| Scan ports in shift, tester timing 0 to 4 ns | slack >= 0 | shift setup +482 ps; each scan port timed against the clock of its chain's end register | full11 | met |
-| Slew, capacitance, port buffers | Liberty's and the SDC's | met | full11 | met |
-| Clocks: propagated tree, edges, port registers | sign-off `clocks` | 43.8 ps worst clock pin slew at TT; skew 107 ps; port skew 33.9 ps (limit 45.45) | full11 | met |
-| Routing on M2 to M7, no marker, open or short | 0 | no marker, open or short | full11 | met |
-| DRC (the flow's KLayout deck) | no new class of marker | 0 violations; 84,349 markers in 18 rules that stock blocks also break are not judged | full11 | met |
-| LVS (metal traced to every pin) | clean | clean | full11 | met |
-| Equivalence, final against synthesized netlist | proved | proved, with the scan enable and test mode at 0, spare cells in the netlist | full11 | met |
-| Final netlist against the RTL (`rtl` check) | every register and macro input | proved, no point left to random cycles | full11 | met |
-| Gate simulation, synthesized and final netlists, BIST run, reset sweep and collision run included | every run passes | 24 of 24 items pass, each from three random starts and all ones | full11 | met |
-| Static IR drop at full load, bumps at 50 um | <= 2.4% per rail | VDD 2.27% (15.9 mV), VSS 1.82% (12.8 mV) | full11 | met |
-| Power at full load | figure only | 159.8 mW, macros at the locked figures included (estimate); clock 18.5 mW | full11 | measured |
-| Idle and partial standard-cell power | <= 15% and <= 40% of full | 8.8% and 33.5% (51.5 mW full; clock 18.5 mW full and 2.63 mW idle) | own script on route10 (`make signoff` at c53c568) | met |
-| SLVT share | <= 28% of cells | 16.84% (14,253 of 84,627) | own script on route10 (`make signoff` at c53c568) | met |
-| Scan | eight chains, shift through every chain | 8 chains of 1489 or 1490 flops, 11 lockup latches, shifted on the routed netlist; 75 spare flops off the chains | own script on route10 (`make signoff` at c53c568) | met |
-| No unknown control output after reset | four-state simulation | passes | own script, RTL of c53c568 | met |
-| Reset sweep, `presetn` and `rst_n` over a whole APB handshake | no miss | 227 points, 0 misses (RTL and both netlists) | full11 | met |
-| Runs per kcycle in a tile | >= 2000 | 2467 | full11 | met |
-| Pixels per kcycle in a tile | >= 8000 | 9869 | full11 | met |
-| Returns per kcycle in a tile | >= 1000 | 1000 | full11 | met |
-| Sustained tile period | <= 300 cycles | 287 | full11 | met |
-| Full load in every cycle (both lanes, a return, a read) | the power window | 199 cycles, 6886 to 7066 ns of the workload run | full11 | met |
-| Coverage, lines and branches | >= 90% | 99.6% and 99.5% | full11 | met |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 | full11 | met |
-| Outline | 3:2, <= 46,800 um2 | 264.87 x 176.58 um, 46,771 um2, 1.500 | full11 | met |
-| Cells | about 50,000 (ceiling 100,000) | 81,006 synthesized, 84,627 placed with 975 spare cells; the plan is corrected in the specification, section 11.5 | full11 | over plan, under ceiling |
+| Core clock at SS, 0.63 V, 100 C | 909 ps, setup slack >= 0 | +11.81 ps func and bist (+118.2 ps at TT) | full14 | met |
+| Setup margin of releases 1.3 and 1.4 | >= +10 ps at SS | +11.81 ps | full14 | met |
+| Hold at FF | >= 0 | +9.43 ps func, bist and shift, over 8 ps of hold uncertainty and 5% derates | full14 | met |
+| Hold margin for a chip's flat timing | >= +6 ps at FF | +9.43 ps at `u_gather/ret_data_q[200]` into `u_gather/u_bank7/u_ram/wd_in[8]` | full14 | met |
+| `test_bist_en` input budget, 590 ps against `clk` | setup and hold slack >= 0, arcs in the models | setup +110.81 ps and hold +110.87 ps into `u_bist/pin_level` in bist mode at SS; setup and hold arcs in both models | own script on route11 (`make signoff` at 610960a) | met |
+| Scan ports in shift, tester timing 0 to 4 ns | slack >= 0 | shift setup +480.8 ps; each scan port timed against the clock of its chain's end register | full14 | met |
+| Slew, capacitance, port buffers | Liberty's and the SDC's | no slew, capacitance or fanout miss in any mode or corner (19 of 19 items) | full14 | met |
+| Clocks: propagated tree, edges, port registers | sign-off `clocks` | 34.5 ps worst clock pin slew at TT; skew 92.2 ps; port skew 37.4 ps (limit 45.45) | full14 | met |
+| Routing on M2 to M7, no marker, open or short | 0 | no marker, open or short; 619,249 um | full14 | met |
+| DRC (the flow's KLayout deck) | no new class of marker | 0 violations; 85,400 markers in 17 rules that stock blocks also break are not judged | full14 | met |
+| LVS (metal traced to every pin) | clean | clean | full14 | met |
+| Equivalence, final against synthesized netlist | proved | proved, with the scan enable and test mode at 0, spare cells in the netlist | full14 | met |
+| Final netlist against the RTL (`rtl` check) | every register and macro input | proved, no point left to random cycles | full14 | met |
+| Gate simulation, synthesized and final netlists, BIST run, reset sweep and collision run included | every run passes | 24 of 24 items pass, each from three random starts and all ones | full14 | met |
+| Static IR drop at full load, bumps at 50 um | <= 2.4% per rail | VDD 2.27% (15.9 mV), VSS 1.81% (12.7 mV) | full14 | met |
+| Power at full load | figure only | 159.9 mW, macros at the locked figures included (estimate); clock 18.6 mW | full14 | measured |
+| Idle and partial standard-cell power | <= 15% and <= 40% of full | not finished when this commit was made: the own run of `full14` was still building its gate-level power bench (route10: 8.8% and 33.5%) | own script on route11 (`make signoff` at 610960a) | open (`signoff/pending`) |
+| SLVT share | <= 28% of cells | 16.06% (13,516 of 84,163) | own script on route11 (`make signoff` at 610960a) | met |
+| Scan | eight chains, shift through every chain | 8 chains of 1489 or 1490 flops, 11 lockup latches, shifted on the routed netlist; 77 spare flops off the chains | own script on route11 (`make signoff` at 610960a) | met |
+| No unknown control output after reset | four-state simulation | passes | own script, RTL of 610960a | met |
+| Reset sweep, `presetn` and `rst_n` over a whole APB handshake | no miss | 227 points, 0 misses (RTL and both netlists) | full14 | met |
+| Runs per kcycle in a tile | >= 2000 | 2467 | full14 | met |
+| Pixels per kcycle in a tile | >= 8000 | 9869 | full14 | met |
+| Returns per kcycle in a tile | >= 1000 | 1000 | full14 | met |
+| Sustained tile period | <= 300 cycles | 287 | full14 | met |
+| Full load in every cycle (both lanes, a return, a read) | the power window | 199 cycles, 6886 to 7066 ns of the workload run | full14 | met |
+| Coverage, lines and branches | >= 90% | 99.6% and 99.5% | full14 | met |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 | full14 | met |
+| Outline | 3:2, <= 46,800 um2 | 264.87 x 176.58 um, 46,771 um2, 1.500 | full14 | met |
+| Cells | about 50,000 (ceiling 100,000) | 81,063 synthesized, 84,163 placed with 1,001 spare cells; the plan is corrected in the specification, section 11.5 | full14 | over plan, under ceiling |
 
 Power and IR drop rest on the fakeram models' Liberty and the locked macro
 power figures, and paths through the macros on their typical-only timing
@@ -121,17 +114,48 @@ views, so those figures are estimates. Run records and the run table are in
 
 Closed: the specification with its physical plan (`doc/specification.rst`,
 section 11), the interface datasheet (`doc/interface.rst`: ports,
-transfers, registers, resets and the 25 collision cases, each with its
-bench test), the review table (`doc/design_review.rst`), the protocol
-models (`doc/protocol_model.rst`), the RTL of every unit at full size, the
+transfers, registers, resets and the collision cases, each with its bench
+test), the review table (`doc/design_review.rst`), the protocol models
+(`doc/protocol_model.rst`), the RTL of every unit at full size, the
 testbench and reference model with the reset sweep and the collision run
 in its run list, the constraints of the three modes, the flow from RTL to
 GDS with the designed floorplan, grid, scan chains, clock tree and spare
 cells, an ECO stage of two rounds that trims by threshold flavour and
 keeps the routing where that closes, the hand-off views, and the power
-reports by group at the three loads. `signoff/pending` is empty.
+reports by group at the three loads. `signoff/pending` lists the one own check that had not finished.
 
-Closed since release 1.2 (`runs/route9.rst`, `runs/route10.rst`):
+Closed in release 1.4 (`runs/route11.rst`):
+
+- the BIST pin start, the release counting and the timed `test_bist_en`
+  (above). The collide run ends with nine groups of three tiles in which
+  an extra `attr_release` pulse comes 1 to 9 cycles after the previous
+  tile's release, the last while the next tile's word 0 waits on the
+  port, and reads are checked up to each tile's own pulse. The bench's
+  five pin tests (`+test=bist +pin=tile`, `enabled`, `held`, `clear` and
+  `falls`) cover the pin start. `make bench-before-mend` builds the bench
+  on the RTL with each change taken back (`tests/cases/*_before*.patch`):
+  both fail there, as they must, and pass on the current RTL;
+- `scripts/bist_pin_timing.py` reports `test_bist_en`'s setup and hold
+  paths in bist mode and finds its setup and hold arcs in the hand-off
+  models. It fails with the pin held constant, as release 1.3's
+  constraints held it, and on release 1.3's models, which have no arc
+  (`make own-bist-pin-bad`). CI runs the timing half and its bad input on
+  the placed database (`make ci-bist-pin`); the own checks run both
+  halves on the routed database and the built views;
+- the flow's ECO stage repairs slew, capacitance and fanout misses even
+  where flavour changes alone close timing (commit b7c0e5e). It had kept
+  106 scan enable pins over the slew limit, on which `full13` failed;
+- one sign-off level again: `make signoff` runs the flow, the hand-off
+  views, and the sign-off run beside the own checks;
+- the datasheet's corrections (`apb_prdata` free during the `presetn`
+  reset, case C22's outcome, release 1.3's pin rule) and the rules that it,
+  the specification and the integration notes lacked (when a tile is being
+  shaded, beats taken ahead of resolution, base-table order, `RANGE`, the
+  `ERRORS` and `IDLE` timing, `DESC_CTRL` during BIST, the clocks' phase,
+  the cost of empty slots, a pin edge at the end of a run, BIST with
+  `pclk` stopped, and the `test_bist_en` budget).
+
+Closed in release 1.3 (`runs/route9.rst`, `runs/route10.rst`):
 
 - spare cells: 75 groups of 13 cells on a 20 um grid and beside `u_bist`,
   inputs tied low, off the scan chains; the floorplan check counts them by
@@ -141,21 +165,10 @@ Closed since release 1.2 (`runs/route9.rst`, `runs/route10.rst`):
   because the estimate at global route reads short nets at about twice
   their routed capacitance and the clock branches route 2 to 14 ps away
   from their estimate. The repair at global route keeps 15 ps, and the
-  base run ends with hold +0.32 ps and no endpoint below zero (route8:
-  -13.38 ps). The ECO reads the constraints again after the parasitics,
-  so that it measures the ports as sign-off does, and trims: 16 cells and
-  24 flavour changes. `full11` holds +9.37 ps at FF and +20.98 ps of setup
-  at SS in every mode;
-- one `make signoff` on a base run and ECO built from an empty build folder
-  in a clean clone (`runs/route10.rst`, sections 1 to 3);
-- the physical plan's measured figures (specification, section 11) and
-  the port timing of the integration notes (section 4.3) are those of
-  `route10` and `full11`;
+  ECO stage reads the constraints again after the parasitics, so that it
+  measures the ports as sign-off does;
 - the ECO's attempt logs of a stopped route are cleared at the start of
   each ECO run;
-- `make power-reports-bad` on release 1.2's database (`full9`): both bad
-  inputs failed, as they must;
-- the run table has a standard-cell area column (`runs/runs.rst`);
 - `make ci` runs the function checks and the bad inputs beside synthesis
   and placement, and the floorplan check beside the early sign-off run:
   20.7 min (1,241 s) in a clean clone with an empty HOME at commit
@@ -163,104 +176,58 @@ Closed since release 1.2 (`runs/route9.rst`, `runs/route10.rst`):
 - `make handoff` keeps a content stamp, so `make signoff` after it does not
   build the same views again (12 minutes).
 
-Closed since release 1.3 (release 1.4's ECO level, `runs/bistpin1.rst`):
-
-- the change: a `test_bist_en` edge starts BIST only while `ENABLE` is 0
-  and the block is idle (live busy terms, free slots, `run_ready` and
-  `held_valid`), and a refused edge clears the BIST results
-  (specification 9, interface datasheet 8.3 and cases C26 and C27, review
-  rows R17 to R20). The RTL and bench change is the patch
-  `eco/bist_pin_start.patch`, applied to a copy (`make eco-rtl`), so that
-  release 1.3's sources and flow stay as they are;
-- the five new pin tests fail on the released RTL, as they must (`make
-  eco-released`), and pass on the patched RTL (the bench of run `eco1`;
-  `make eco-check` runs the function checks alone);
-- the ECO level `signoff/saumur_vbr_eco.toml` with the locked limits, the
-  patched RTL's synthesis (`make eco-synth`) as its synthesized netlist,
-  and a `[frozen]` table that starts at release 1.3's routed database.
-  Its first sign-off run `eco1` (commit 928ff63, layout `bistpin1`)
-  passed 27 checks: frozen (no cell added, moved, removed or resized; 15
-  nets rerouted; layers V6 to M9 unchanged), equivalence against the
-  patched RTL's synthesis, the RTL check, gate simulation with the new pin
-  tests and memory BIST on the ECO netlist, mutants 30 of 30, hold +9.32
-  ps at FF and setup +21.05 ps at SS (goals of +6 and +10 met), IR drop
-  2.27%. The own checks passed on the same database;
-- `eco/bist_pin_start.tcl` rewires spare cells found by query (a NAND2
-  beside the registers that it reads, the rest beside `u_bist`), proves
-  the rewired netlist against the patched RTL before routing (`make
-  eco-equiv-bad` fails it without `held_valid`), routes the changed nets
-  in a scratch session with every other net held as a special net,
-  compares every other net with the base, and from commit 23c0445 runs
-  the router's rule check on the final database;
-- `make signoff` builds and signs off both levels, the base and then the
-  ECO. Its base half ran as `make signoff-base THREADS=8` at commit
-  d6a5ca1 (run `full12`): SIGNOFF PASS, 29 checks, every figure equal to
-  `full11`'s, own checks passed.
-
 Open:
 
-- Release 1.4 is not signed off (`signoff/pending`). The router does not
-  report corner spacing (M2, M3, 20 nm) between its new wires and the
-  held special wires: `eco1` failed routing and DRC on 13 such markers.
-  The layout's route attempts route the other net of each marker again
-  (a clock net's site is kept clear instead); five attempts at commit
-  60dc144 went from 14 markers on routed nets to 11, 3 distinct, because
-  each net routed again meets other held corners (run `bistpin2`).
-  Going on from there with commit ba8950b's script (run `bistpin3`),
-  attempts 6, 7 and 8 left one marker each, each time at a net routed
-  again in the attempt before, and the run stopped at its limit. That
-  layout is not what `make eco-layout` builds from the start, so it is
-  not signed off.
-  A spacing rule of twice the minimum for the routed nets in the scratch
-  session did not route (run `bistpin4`, withdrawn). `make eco-layout`
-  from the start at commit bdca6dc (run `bistpin5`) was still running
-  when this commit was made. The hand-off views of release 1.4 are
-  committed once its layout is clean; release 1.3's stay the hand-off.
-- `make signoff` has not run whole, both levels, from a clean checkout,
-  nor has the ECO level's release run.
-- `make ci` is still 41 s over its 20-minute aim (20.7 min at c392d48).
-  A clean clone of commit 351e512 passed `.ci/run` with an empty HOME in
-  28.0 min, while two ECO layouts ran beside it on the machine, so that
-  time does not measure the aim.
-  Its critical path is synthesis
-  (about 6 min, 2.2 of them in ABC), global placement (5.6 min in the
-  timing- and routability-driven placer) and the early sign-off run on
-  the placed database (5.7 min, sign-off's own time), each of which needs
-  the one before it (times of the run at c392d48). A shorter synthesis or placement changes the layout
-  that the released flow builds, so it waits for a release that may
-  change the base layout.
+- Release 1.4's release run, `signoff run signoff/saumur_vbr.toml
+  --release` from a clean checkout on route11's database, has not been
+  run, and `make signoff` has not been run whole from an empty build
+  folder at the final commit: `full14` kept the base run and the repaired
+  ECO stage of the same clone by their stamps (`runs/route11.rst`).
+- `runs/power.rst` holds release 1.3's power reports by group (`make
+  power-reports` on route10); they are not renewed for route11. The own
+  power-ratio check ran on route11 (table above).
+- The specification's measured figures of the clock targets, the
+  attribute port's budget, power and IR drop (section 11.2 and 11.3) are
+  still those of release 1.3's `full11`; `full14`'s are in this README
+  and `runs/route11.rst`.
+- `make ci` is still over its 20-minute aim (20.7 min at c392d48, before
+  the BIST pin timing check joined the early run's stage). Its critical
+  path is synthesis (about 6 min, 2.2 of them in ABC), global placement
+  (5.6 min) and the early sign-off run on the placed database (5.7 min),
+  each of which needs the one before it (times of the run at c392d48).
+  `make bench-before-mend` (about 6 minutes) stays outside CI for that
+  reason. A clean clone of commit aa80cd6 passed `.ci/run` with an empty
+  HOME in 30.7 min, while a layout and a sign-off run shared the machine,
+  so that time does not measure the aim.
+- The release test reaches no old-RTL failure with the extra pulse one
+  cycle after the previous release (that pulse falls in the cycle in which
+  the tile's start clears the count, and the old RTL ignored it too), and
+  `make bench-before-mend` stops at the first failing group. Its tiles are
+  built in the bench from workload tiles' numbers, not from a case file of
+  the reference model.
+- A `BIST_START` write during a run with `ENABLE` 1, which datasheet 7.2
+  refuses with `apb_pslverr` (case C22), is not driven by any bench run
+  (datasheet 10.2).
 - The cause of DRT-1231 at `u_gather/queue_entry[10][41]`'s SE pin in
   route8's ECO is found as far as the geometry (`runs/route10.rst`,
   section 5): the pin's one access point lies 9 nm west of a border of
   the router's first-iteration boxes, while its shapes reach 26 nm east
-  of it, and none of the flop's nets was touched. The same geometry
-  holds for 20,530 pins that never stopped, so it is not the whole cause.
-  A probe from route8's base database reproduced the stop in a session
-  of its own, 25 minutes into the first iteration, but the router's debug
-  settings printed nothing about the box without the GUI, so the box is
-  inferred and the guide that put the pin there is not found. No change
-  to the ECO follows yet; the reroute of a stopped pin's instance in a new
-  session stays the guard. Route9's and route10's ECOs routed in their
-  first attempt.
+  of it, and none of the flop's nets was touched. The same geometry holds
+  for 20,530 pins that never stopped, so it is not the whole cause. The
+  reroute of a stopped pin's instance in a new session stays the guard.
+
 ## Hand-off views
 
 `make handoff` writes into `build/handoff`, from the routed database of
-the base flow's ECO stage (release 1.3), the GDS, the abstract LEF, Liberty models at the slow and
-fast corners (one session a corner, without the clock ports' driving
-cells), the netlists with and without supply pins, the SPEF and the SDC of
-each mode (`doc/integration.rst`). Its cross-checks passed on route10's
-database after its ECO; on the fast model every clock-to-output is
-shorter than on the slow one. The LEF and the two Liberty models are committed in `views/base/`
-(`make handoff-views`), each naming its generator, and sign-off holds them
-to the layout under `[[rebuilt]]`; `make signoff` builds them before its
-run. The views are built again only when the routed database or a hand-off
-script changes (a content stamp in `build/handoff`). The committed views
-are those of route10's ECO database, which `full11` signed off (commit
-c53c568, moved to `views/base/` unchanged); their port timing is in
-`doc/integration.rst`, section 4.3, read by `scripts/model_figures.py`.
-`make eco-handoff` builds the same views of release 1.4's layout into
-`build/eco/handoff`, and `make eco-handoff-views` copies them into
-`views/` once that layout is signed off.
+the flow's ECO stage, the GDS, the abstract LEF, Liberty models at the
+slow and fast corners (one session a corner, without the clock ports'
+driving cells), the netlists with and without supply pins, the SPEF and
+the SDC of each mode (`doc/integration.rst`). The LEF and the two Liberty
+models are committed in `views/` (`make handoff-views`), each naming its
+generator, and sign-off holds them to the layout under `[[rebuilt]]`;
+`make signoff` builds them before its run. The views are built again only
+when the routed database or a hand-off script changes (a content stamp in
+`build/handoff`). The committed views are those of route11's routed database after its repaired ECO stage (commit 610960a), which `full14` signed off; their port timing is in `doc/integration.rst`, section 4.3, read by `scripts/model_figures.py`, and both models carry setup and hold arcs of `test_bist_en` to `clk`.
 
 ## Releases
 
@@ -273,13 +240,12 @@ The releases made so far are listed below.
 | 1.1 | 6402ccf | `route7` | `full5` | `release2` |
 | 1.0 | 88f6d19 | `eco5` | `full4` | `release1` |
 
-Release 1.4, the BIST pin ECO on release 1.3's layout, is not made: its
-layout is not yet free of routing markers (Closed and open).
+Release 1.4 (run `route11`, sign-off run `full14` at commit 610960a) is signed off by `make signoff` but not yet made: its release run has not been run (Closed and open).
 
 ### Release 1.3
 
 Release 1.3 is commit aef85f3: the RTL of release 1.2, the layout of run
-`route10` with its spare cells and ECO, the views in `views/` (now `views/base/`), and the
+`route10` with its spare cells and ECO, the views in `views/`, and the
 sign-off record of run `full11` in that commit's `runs/signoff.csv`. The
 release run `release4`, `signoff run signoff/saumur_vbr.toml --release
 -j 12` from a clean checkout of that commit on the same database, gave
@@ -344,20 +310,18 @@ protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks beside the flow to global placement, early sign-off, floorplan check, and the bad inputs of the ECO routing guard and the floorplan check (`.ci/run` calls it) |
+| `make ci` | the test command: function checks beside the flow to global placement, early sign-off, floorplan check, the BIST pin timing check, and the bad inputs of the ECO routing guard, the floorplan check and the BIST pin timing check (`.ci/run` calls it) |
 | `make check` | lock, design, bench, coverage and mutants |
+| `make bench-before-mend` | the release test and the pin tests on the RTL before each change, each of which must fail |
 | `make place` | synthesis, floorplan and global placement into `build/flow` |
 | `make flow` | the whole flow to GDS: the base run, then the ECO stage on its routed database |
-| `make signoff` | both levels: the flow, the hand-off views, the whole sign-off run of `saumur_vbr` (records `runs/signoff.csv`) and its own checks; beside them the ECO level's synthesis, layout and views, its sign-off run and own checks |
-| `make signoff-base` | the base level alone (release 1.3) |
-| `make eco-signoff` | the ECO level alone (release 1.4), on a base that `make flow` has built |
-| `make eco-check` | function checks of the patched RTL (lock, design, bench, coverage, mutants) |
-| `make eco-released` | the new pin tests on the released RTL, each of which must fail |
-| `make eco-layout` | the BIST pin ECO on release 1.3's routed database, into `build/eco/flow` |
+| `make signoff` | the flow, the hand-off views, the whole sign-off run (records `runs/signoff.csv`) and beside it the own checks |
 | `make handoff` | the hand-off views of a routed database |
+| `make own-checks` | scan shift, four-state reset, power ratios, SLVT share and the BIST pin timing on the routed database |
 | `make power-reports` | standard-cell power at full, partial and idle load, by group |
 | `make model` | the Murphi models (outside CI) |
 
 `build/` may be a link to a folder outside the checkout. The base run and
-the ECO keep a stamp of their inputs' content (`scripts/stamp.py`), so a
-fresh checkout whose inputs match keeps them whatever the files' dates.
+the ECO stage keep a stamp of their inputs' content (`scripts/stamp.py`),
+so a fresh checkout whose inputs match keeps them whatever the files'
+dates.
