@@ -177,6 +177,8 @@ full13     0875091  sign-off      none      none        none      none      none
                                                                                                            failed on the scan enable slew
 route11    b7c0e5e  ECO rounds    +11.81    0           +9.43     none      0      84,163      12,083.2    ECO stage again: slew repair,
                                                                                                            5 cells, 10 nets routed again
+full14     610960a  sign-off      +11.81    0           +9.43     none      0      84,163      12,083.2    make signoff on route11; PASS,
+                                                                                                           own checks pass, release 1.4
 =========  =======  ============  ========  ==========  ========  ========  =====  ==========  ==========  =============================
 
 Area is the standard-cell area, that is the cells of the Cells column

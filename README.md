@@ -22,7 +22,7 @@ drawn by `scripts/ir_picture.py` (`make ir-picture`).
 **Status: release 1.4 is signed off: `make signoff THREADS=14` on run
 `route11` at commit 610960a (sign-off run `full14`) gave SIGNOFF PASS in
 all three modes (29 checks pass; frozen, antenna, levels, faults and record
-not applicable), and the own checks that had finished when this commit was made passed on the same database (the power ratios had not finished). Setup
+not applicable), and the own checks passed on the same database. Setup
 at SS is +11.81 ps and hold at FF +9.43 ps in every mode, above the
 targets of +10 ps and +6 ps that release 1.3 set for a chip's flat
 timing. The release run of release 1.4 has not been run (Releases,
@@ -90,7 +90,7 @@ own checks on that database are listed as own scripts.
 | Gate simulation, synthesized and final netlists, BIST run, reset sweep and collision run included | every run passes | 24 of 24 items pass, each from three random starts and all ones | full14 | met |
 | Static IR drop at full load, bumps at 50 um | <= 2.4% per rail | VDD 2.27% (15.9 mV), VSS 1.81% (12.7 mV) | full14 | met |
 | Power at full load | figure only | 159.9 mW, macros at the locked figures included (estimate); clock 18.6 mW | full14 | measured |
-| Idle and partial standard-cell power | <= 15% and <= 40% of full | not finished when this commit was made: the own run of `full14` was still building its gate-level power bench (route10: 8.8% and 33.5%) | own script on route11 (`make signoff` at 610960a) | open (`signoff/pending`) |
+| Idle and partial standard-cell power | <= 15% and <= 40% of full | 8.7% and 33.4% (51.6 mW full; clock 18.6 mW full and 2.59 mW idle) | own script on route11 (`make signoff` at 610960a) | met |
 | SLVT share | <= 28% of cells | 16.06% (13,516 of 84,163) | own script on route11 (`make signoff` at 610960a) | met |
 | Scan | eight chains, shift through every chain | 8 chains of 1489 or 1490 flops, 11 lockup latches, shifted on the routed netlist; 77 spare flops off the chains | own script on route11 (`make signoff` at 610960a) | met |
 | No unknown control output after reset | four-state simulation | passes | own script, RTL of 610960a | met |
@@ -122,7 +122,7 @@ in its run list, the constraints of the three modes, the flow from RTL to
 GDS with the designed floorplan, grid, scan chains, clock tree and spare
 cells, an ECO stage of two rounds that trims by threshold flavour and
 keeps the routing where that closes, the hand-off views, and the power
-reports by group at the three loads. `signoff/pending` lists the one own check that had not finished.
+reports by group at the three loads. `signoff/pending` is empty.
 
 Closed in release 1.4 (`runs/route11.rst`):
 
